@@ -1,0 +1,112 @@
+Design review
+=============
+
+This table keeps the findings of the reviews of the plan and those that the project found since.
+DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, and P-n from the project's own work.
+A test named here is a run of the top-level testbench (``+test=NAME``), a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
+The status column says what was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Four lanes, a fresh half, records of a header and two values to units 0 to 7 in turn: writes of neighbouring units meet in one image store macro in most cycles, and waiting on each collision gives 21 to 26 cycles per bind against 16.
+     - serious
+     - A four-entry write queue in front of each image store macro. The expander stalls only on a full queue, and a half is handed over only with its queues empty.
+     - test ``records`` (that block and random record lengths, ``bind_cycles`` printed, no write lost or reordered per unit)
+   * - DR-2
+     - A prefetch picks the least recently used way as victim at its miss, a younger bind then hits that way and reads it, and the prefetch fill overwrites it in mid-expansion.
+     - serious
+     - Ways are held from a bind's lookup until its last read, the victim is chosen at install among unheld ways, and no bind is replayed.
+     - test ``invalidate``; both protocol models
+   * - DR-3
+     - Prefetches take all miss entries while the oldest bind needs one, and the prefetch fills may not replace the ways that older binds must read.
+     - serious
+     - A prefetch never takes the last free miss entry, and fills install into unheld ways.
+     - test ``full``; deadlock check in both protocol models
+   * - DR-4
+     - A ring read's value crosses from the core too late to replace a data word that directly follows the header.
+     - serious
+     - A packet is a header, three idle words and the data word. An access that arrives during a crossing or a core reset completes without effect and reads zero.
+     - test ``ring``
+   * - DR-5
+     - Valid bits kept in the tag macro are unknown after power-up and survive a core reset, so a bind in the first cycle after reset can hit garbage, and a held invalidate lost by a reset leaves a forbidden copy.
+     - serious
+     - The 128 valid bits are flops with synchronous reset.
+     - test ``reset`` (bind in the first cycle after reset, core reset with an invalidate held, then a bind that must miss); four-state simulation after reset
+   * - DR-6
+     - Gate enables reset to idle, so gated branches get no edge during reset and their outputs leave reset unknown.
+     - serious
+     - Every clock gate's enable is forced on by the synchronized reset, and a reset lasts at least four cycles.
+     - four-state simulation after reset; test ``reset`` with some branches idle
+   * - DR-7
+     - A credit returned while the drain's clock is stopped is lost, and after enough idle periods the unit has no credit left.
+     - serious
+     - Credit counters on the free-running clock, and ``cmd_busy`` high while a credit is outstanding.
+     - test ``full`` (credits returned late over many idle periods)
+   * - DR-8
+     - A valid stays high for cycles after the reset input falls, and a bind presented then is accepted and lost.
+     - serious
+     - Every valid and ready is gated by the synchronized reset that also resets the logic behind it, so no transfer is accepted while that logic is in reset. The gate takes effect at the second clock edge (see R2-2), which the interface document states.
+     - test ``reset`` (resets asserted with valids pending on every interface)
+   * - DR-9
+     - A count by unit gives far fewer cells than the planned 50,000, so the rule to come nearest 50,000 always picks six lanes.
+     - serious
+     - The first synthesis decides, ``LANES`` is set within 2 to 6, and the planned size is corrected if still off.
+     - run of the first synthesis with cells by unit
+   * - DR-10
+     - One unit receiving most of a block's writes, or five or six lanes, break the claim of 64 / ``LANES`` cycles per bind.
+     - minor
+     - The throughput is ceil(64 / ``LANES``) cycles for blocks with at most 64 / ``LANES`` writes per unit.
+     - test ``workload`` (``bind_cycles``)
+   * - DR-11
+     - About 740 SRAM inputs each need hold buffers at FF, which could exceed the hold-buffer budget.
+     - minor
+     - SRAM clock pins on the register tree and allowed to lead their feeding flops within the skew budget, and HB delay cells allowed.
+     - hold-buffer area after the first clock tree
+   * - DR-12
+     - The banks' read pins face away from the aligner, and the way select path nears the period.
+     - minor
+     - Banks flipped to bring the read pins to the top, and the channel blockages kept clear of the mux rows.
+     - placed timing of the tag-to-aligner path at SS
+   * - DR-13
+     - All three readies can accept requests in one cycle, against a rule of one request a cycle.
+     - minor
+     - Requests accepted in one cycle are ordered invalidate, bind, prefetch.
+     - test ``invalidate`` (same-cycle invalidate and bind of one handle; the bind must miss)
+   * - DR-14
+     - A west-edge clock pin gives more than 350 ps of insertion delay at SS.
+     - minor
+     - ``clk`` enters at the middle of the north edge, with the trunk on M5 and M6.
+     - insertion delay and skew after the first clock tree
+   * - R2-1
+     - Binds A to D with different tags in one set all miss. B to D return first and each reserves a way for its waiting bind, E fills the fourth, and A's fill finds every way reserved while B to E cannot expand before A.
+     - serious
+     - Only the bind reading and the bind looked up next hold ways. Fills for later binds install unheld, and a bind whose copy was replaced before its turn misses again then.
+     - test ``deadlock``; three binds on two ways in the protocol models
+   * - R2-2
+     - The reset input gates the parser's ready through an asynchronously asserted synchronizer, so ready can fall inside the parser's setup window. ``ring_out_valid`` has the same fault.
+     - serious
+     - Plain two-flop synchronizers with clocked assertion drive the port gates, the clock-gate forcing and the synchronous resets. The resulting latency of two edges is specified.
+     - test ``reset`` (ports checked on clock edges only)
+   * - R2-3
+     - An invalidate marks a miss whose data an older bind awaits, and the fill buffer has no path to the aligner, so the older bind never reads and the block hangs.
+     - serious
+     - A marked fill that an older bind awaits is installed and read, and the held invalidate removes it after the last older read. Only marked fills that no older bind awaits are discarded.
+     - test ``invalidate``; protocol models
+   * - R2-4
+     - No rule says what a fetch with an error response does, so the fill could become valid with bad data.
+     - serious
+     - A fill with an error beat is never made valid, the bind that reads it completes with no writes, and the error is counted once.
+     - test ``miss`` (poisoned handles); protocol models
+   * - R2-5
+     - A ring access straight after a write is taken while the write's handshake is still in flight, and is lost.
+     - serious
+     - The ring protocol requires six idle words between a data word and the next header.
+     - test ``ring`` (packets at exactly that gap over random phases)
