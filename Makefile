@@ -1,0 +1,6 @@
+# psc
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk
