@@ -174,9 +174,9 @@ Writes to different units have no order between them.
 
 A bind that hits takes at most seven cycles without contention, from the edge that accepts it to the first write into the image store.
 The design takes six.
-The first write leaves on its unit bus at least three cycles later, because the image store half holding it must be handed to the drain.
+The first write of a hit into an idle block leaves on its unit bus four cycles after it enters the image store, ten cycles after the handle is accepted.
 
-With ``LANES`` = 4, back-to-back hit binds of full blocks sustain one bind every 16 cycles, given that no unit receives more than 16 writes from one block and every unit returns each credit within the credit loop's time.
+With ``LANES`` = 4, back-to-back hit binds of full blocks sustain one bind every 16 cycles, given that no unit receives more than 16 writes from one block and every unit returns each credit within two cycles of taking its write (within N - 2 cycles for a credit limit of N).
 
 A prefetch asks for a block to be fetched into the cache without expansion.
 It is a hint: the block may drop it.
@@ -353,6 +353,7 @@ A core reset sets every register to its default and clears the counters.
      - Error fills
 
 Counters are 32 bits and wrap.
+An event is counted at most two cycles after it happens, and an access served after that sees it.
 The even address reads the low half and captures the high half, which the odd address then returns.
 Writes to counters are ignored.
 A change of a credit limit applies from the next cycle, and a limit below the writes outstanding stops that unit until enough credits return.

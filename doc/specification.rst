@@ -67,7 +67,7 @@ Units
    * - ``expander``
      - header decode and ``LANES`` lanes of register writes
    * - ``image_store``
-     - eight register file macros, a four-entry write queue in front of each, half control and write mapping
+     - eight register file macros, a write queue in front of each, per-unit rings over the two halves, write mapping
    * - ``drain``
      - eight unit engines, read arbitration, credit counters, unit bus output registers
    * - ``ring``, ``config``
@@ -75,7 +75,7 @@ Units
 
 Each unit takes the free-running ``clk``, the synchronized reset ``rst`` (active high) and ``scan_en``.
 A unit with a gated branch instantiates ``psc_clock_gate`` with its own enable, forced on by ``rst``, and ``scan_en`` on the test enable.
-The request intake, the credit counters, the gate enables and ``config`` stay on the free-running clock.
+The request intake, the credit counters, the gate enables, the configuration registers and the ring handshake stay on the free-running clock.
 
 Internal interfaces
 -------------------
@@ -108,7 +108,7 @@ All signals below are on ``clk``.
      - aligner
      - With ``pair_take``: the bind reads no further pair. Asserted on pair 7, on an empty pair, and on the first pair taken after the end of the records was found
 
-``pair_take`` and ``bind_end`` depend on flops of the aligner and expander, ``pair_index``, ``pair_empty`` and ``store_ready``, never on ``pair_data``.
+``pair_take`` and ``bind_end`` depend on flops of the aligner and expander, ``pair_valid``, ``pair_index``, ``pair_empty`` and ``store_ready``, never on ``pair_data``.
 After a take without ``bind_end`` the lookup presents pair k+1 of the same bind.
 After a take with ``bind_end`` it releases the bind's way and presents pair 0 of the next bind.
 Pairs arrive no faster than one a cycle, and the aligner consumes at most ``LANES`` dwords a cycle, so pair k+1 is read while pair k is held.
@@ -201,3 +201,172 @@ The limit is seven.
 After pair 0 the bind reads only its own way's two banks, one pair a cycle.
 The lookup of the next bind overlaps the last pair of the current one, so back-to-back hits of full blocks leave no bubble in the expander.
 A tag probe at acceptance starts the fetch of a miss early, without holding anything.
+
+Cache protocol
+--------------
+
+The interface document gives the outcomes that you see.
+This section gives the mechanism behind them.
+
+Acceptance probe.
+When a bind or prefetch is accepted, its handle probes the valid bits, the tags and the miss entries.
+A probe that finds no copy and no entry that it may join takes a free entry and starts the fetch at once, without holding a way.
+No probe takes the last free entry, a bind's no more than a prefetch's, so the in-order lookup always finds an entry when it needs one.
+A bind held by an invalidate of its handle does not probe.
+A probe may join a marked entry only if its bind is older than the invalidate that marked it.
+A prefetch is dropped when it hits, matches an entry, finds the prefetch enable off, or would take the last free entry.
+
+In-order lookup.
+Binds are looked up in acceptance order, one at a time, at E1 and E2.
+A bind held by an invalidate of its handle is not looked up until the invalidate has taken effect.
+A hit holds its way.
+A miss waits for the fill of its entry, or takes an entry when its probe's copy was replaced in the meantime.
+When that fill is installed while the bind is next, the install holds the way for it and the bind is looked up again and hits.
+
+Holds.
+At most two binds hold ways: the bind reading and the bind looked up next.
+Each bind holds one way until the aligner takes its last pair with ``bind_end``.
+A four-way set therefore always has two unheld ways to install into.
+The banks are per way, so an install into the reading bind's way, in another set, waits until that bind's reads are done.
+
+Installs.
+A complete fill without error is installed into a way of its set.
+The victim is an invalid unheld way if there is one, and otherwise the tree pseudo-LRU choice among the unheld ways.
+The install copies the 16 beats from the fill buffer into the way's two banks, one word a cycle, and then writes the tag and sets the valid bit in a cycle of their own.
+It uses only cycles in which no lookup may use the macros: the compare cycle, a hit waiting for the aligner register, and the cycles in which the next bind is ready while the current one shows pair 6 or 7.
+
+Invalidates.
+The scoreboard holds an invalidate with the set of older binds of its handle that have not yet read.
+When that set is empty the invalidate clears the handle's valid bit and releases the younger binds of that handle.
+At acceptance it marks every miss entry in flight for its handle.
+A marked fill is installed only if a bind older than the invalidate waits for it, and is otherwise discarded.
+A marked fill already being installed with no such waiter is stopped before its tag is written, and its valid bit stays clear.
+
+Errors.
+A fill with an error beat is never installed.
+Every bind linked to it, at its probe or at its lookup, is presented to the aligner as an empty pair (``pair_empty``) and completes with no writes.
+A later bind of that handle fetches again.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 58
+
+   * - Role
+     - Macro
+     - Count
+     - Organization
+   * - Tag array
+     - ``fakeram_32x46``
+     - 4
+     - one per way, word = set; bits 34:0 tag, bits 45:35 written zero; the 128 valid bits are flops
+   * - Data banks
+     - ``fakeram_256x128``
+     - 8
+     - bank (way v, parity p); word w of set s in bank (v, w mod 2) at row 8s + w div 2
+   * - Fill buffer
+     - ``fakeregfile_64x64``
+     - 2
+     - four slots of 16 rows, beat b of slot k at row 16k + b, low 64 bits in macro 0
+   * - Image store
+     - ``fakeregfile_64x64``
+     - 8
+     - two halves; the k-th write of unit u in half h in macro (k + u) mod 8 at row 32h + 4u + k div 8
+
+The macros have a typical view only.
+Every timing figure through them is an estimate, and they carry a 10% derate.
+Their behavioural models are written from the pins of their LEF and Liberty views, because the kit's register file model has other ports.
+
+Image store and drain
+---------------------
+
+The image store keeps the two halves of the plan, but each unit hands its writes over one at a time instead of swapping whole halves.
+Unit u owns a ring of 64 positions, 32 in each half.
+Its k-th write in half h, position p = 32h + k, goes to macro (p + u) mod 8 at row 32h + 4u + k div 8.
+The writes of one cycle to one unit land in distinct macros.
+Writes of two units can meet in one macro, so each macro has a write queue of max(4, ``LANES``) entries.
+The drain's engine u reads its next write as soon as that write has left its queue, one a cycle while it holds a credit, and a per-macro arbiter settles collisions, lower unit first.
+The expander stalls only when a queue that it needs is full or a unit's ring is full.
+
+The whole-half swap of the plan was built and measured first.
+It waits for the slowest unit while the other units' writes pile up in the fill half, and it missed the rate of ceil(64 / ``LANES``) cycles per bind.
+
+.. list-table:: Cycles per block, 1000 blocks, credits returned after one cycle (own smoke test of the image store and drain)
+   :header-rows: 1
+
+   * - ``LANES``
+     - Target
+     - Whole-half swap
+     - Per-unit ring
+   * - 2
+     - 32
+     - 32.26 to 33.56
+     - 32.000
+   * - 3
+     - 22
+     - 22.09 to 23.06
+     - 22.000
+   * - 4
+     - 16
+     - 16.000 to 16.035
+     - 16.000
+   * - 5
+     - 13
+     - 13.00 to 13.45
+     - 13.000
+   * - 6
+     - 11
+     - 11.00 to 11.09
+     - 11.000
+
+The intake registers two lane cycles, so ``store_ready`` comes straight from flops, and the queue and ring check is made at the intake's front entry.
+A unit takes a write at the fifth edge after the edge that takes its lane cycle (E6 + 4 for the first write of a hit).
+The credit counters run on the free-running clock and count the writes sent.
+With a credit limit of N, a unit keeps its bus busy every cycle only if it returns each credit within N - 2 cycles.
+
+Register ring crossing
+----------------------
+
+The ring node and the registers exchange an access by a four-phase request and acknowledge handshake through two-flop synchronizers.
+Address, data and direction are held stable in ring-side flops while the request is high, and the read value in a core-side flop while the acknowledge is high.
+A read's request rises at the ring edge that registers its header, and its value is used by the ring edge that registers the data word, four ring cycles later.
+The request needs at most three core cycles to cross and be served, and the acknowledge at most two ring cycles, so the value is ready by the third ring edge.
+A write's request rises with its data word, and the handshake is complete up to five ring cycles later, so five idle words suffice and six keep one ring cycle of margin.
+This holds while the request and acknowledge wires reach their first synchronizer stage within 450 ps, which the constraints bound.
+A request that reaches the core while it is in reset, or within three core cycles after, is answered on a second response line, ``config_discard``, and has no effect.
+A short core reset can fall between two ring edges, so the ring side cannot be relied on to see it.
+The counters are on a gated branch of their own, enabled by any event, a pending access or the reset, and the registers and the handshake stay on the free-running clock.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Derivation
+   * - Hit latency
+     - E0 to E6 is six cycles against a limit of seven.
+   * - Throughput
+     - ceil(64 / ``LANES``) cycles per bind: 16 at four lanes, with ``bind_cycles`` times ``LANES`` = 64.
+   * - Tag-to-aligner cycle
+     - 937 ps less 30 ps of uncertainty leaves 907 ps. The macro access is 218 ps, 240 ps with the 10% derate, so compare, valid, 4:1 select, wire across the bank row and the aligner flop's setup share about 660 ps.
+   * - Command ports
+     - 375 ps outside leaves 532 ps for the request register's input logic and for the ready output path.
+   * - AXI ports
+     - 515 ps outside leaves 392 ps, so the AXI inputs go straight into flops.
+   * - Unit ports
+     - 470 ps on outputs and 420 ps on credits, so both are registered at the port.
+   * - Ring ports
+     - 1.8 ns of the 4 ns ring period outside, so the node registers every word.
+   * - Scoreboard
+     - Eight binds cover the hit latency plus the time of one block, so a miss of the oldest bind never stops the acceptance of hits behind it for lack of entries.
+   * - Miss entries
+     - Four, one per AXI ID and fill buffer slot.
+   * - Reset
+     - Two edges to assert and two to release, and at least four cycles asserted.
+   * - Ring gap
+     - Six idle words between a data word and the next header.

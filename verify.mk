@@ -1,0 +1,26 @@
+# Verification and sign-off targets
+
+SIGNOFF_CONFIG = signoff/psc.toml
+SIGNOFF_OUT    = build/signoff
+
+.PHONY: sim model signoff-function signoff-early signoff ci
+
+# Testbench runs of design.json in the simulator
+sim:
+	python3 scripts/run_bench.py
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Sign-off of the sources: lock, design, testbench and mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
+
+# Constraints and taps on the placed layout
+signoff-early: $(FLOW_BUILD)/psc_placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/psc_placed.def --out $(SIGNOFF_OUT)/early -j $(FLOW_THREADS)
+
+# Continuous integration
+ci:
+	bash scripts/ci_steps.sh
