@@ -110,3 +110,73 @@ The status column says what was run.
      - serious
      - The ring protocol requires six idle words between a data word and the next header.
      - test ``ring`` (packets at exactly that gap over random phases)
+   * - R3-1
+     - A bind and a prefetch of different sets accepted in one cycle, or a probe in the cycle of the next bind's tag read, need two reads of the one-port tag macros.
+     - serious
+     - The tag macros are read once a cycle with a fixed order of users; a prefetch waits for its probe with its ready low.
+     - test ``random``; specification, Cache protocol
+   * - R3-2
+     - A lookup hits a way whose install has started, and reads a block that mixes two handles.
+     - serious
+     - The victim's valid bit is cleared at the first beat write, and a stopped install leaves it clear.
+     - test ``random``, ``invalidate``
+   * - R3-3
+     - A bind whose probe's copy was replaced fetches into a new entry while a younger bind's fetch of the same handle is in flight, so one handle can be valid in two ways and the way select ORs two versions.
+     - serious
+     - Open: the lookup is to join an in-flight entry of its handle, and an install whose handle is already valid in the set is to be dropped.
+     - open; directed test to be written
+   * - R3-4
+     - The install-slot rule, read as a list of the only cycles an install may use, never lets a lone waiting miss install.
+     - serious
+     - The rule is written per macro port: an install waits only in the cycles a lookup may use the port.
+     - tests ``miss``, ``deadlock``
+   * - R3-5
+     - With a credit limit of four and credits returned after two cycles, the credit loop limits a unit to four writes in five cycles.
+     - serious
+     - The loop was measured at N - 2 cycles of return time for a limit of N, which the interface states.
+     - test ``workload`` (credits returned within two cycles)
+   * - R3-6
+     - A core reset clears the read value while the ring samples it.
+     - serious
+     - The core side's read value has no reset.
+     - test ``reset``
+   * - R3-7
+     - The discard reply contradicts "every flop resets", and the two documents gave different windows.
+     - serious
+     - The crossing flops are listed as unreset, and the window is stated once, in ring cycles around each reset edge.
+     - test ``ring``, ``reset``
+   * - R3-8
+     - A unit that returns credits for writes taken before a core reset wraps its counter and is never served again.
+     - serious
+     - The units are reset with the block, as the interface requires.
+     - integration notes; no test, because it is outside the protocol
+   * - R3-9
+     - The intake register makes the hit latency seven, not six.
+     - minor
+     - Stated as seven, with no stage spare.
+     - test ``workload`` (hit latency printed)
+   * - R3-10
+     - Two ordering rows contradicted the mechanism for refetched copies and prefetches after an invalidate.
+     - minor
+     - Rows reworded.
+     - test ``invalidate``
+   * - R3-11
+     - The scoreboard's derivation claimed acceptance never stops behind a missing oldest bind.
+     - minor
+     - Derivation corrected.
+     - test ``resources``
+   * - R3-12
+     - The tag-to-aligner budget left out OCV and macro-to-flop skew, and the port budgets the reset gate's path.
+     - minor
+     - Both added to the derivations; placed timing checks them.
+     - placed timing at SS
+   * - R3-13
+     - Crossing lines gated by reset, or unbounded data, could reach a synchronizer as a runt or late.
+     - minor
+     - Crossing lines come straight from flops; request, acknowledge and discard are bounded to 450 ps and the held data to one core period.
+     - sign-off crossings and constrained checks
+   * - R3-14 to R3-16
+     - ``cmd_busy`` at reset, the ring reset row and the exact reset edge were open.
+     - minor
+     - Stated in the interface document.
+     - test ``reset``

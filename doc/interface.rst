@@ -55,7 +55,7 @@ No ready depends on its valid in the same cycle.
    * - ``cmd_busy``
      - out
      - 1
-     - A request in flight, a write not yet delivered, or a credit outstanding
+     - A request in flight, a write not yet delivered, or a credit outstanding; it rises within two cycles of the acceptance and falls within two cycles of the last credit's return
    * - ``axi_ar*``
      - out, ``axi_arready`` in
      - 72
@@ -173,8 +173,8 @@ The writes of one bind to one unit leave in block order, and the writes to one u
 Writes to different units have no order between them.
 
 A bind that hits takes at most seven cycles without contention, from the edge that accepts it to the first write into the image store.
-The design takes six.
-The first write of a hit into an idle block leaves on its unit bus four cycles after it enters the image store, ten cycles after the handle is accepted.
+The design takes seven, to the write queues of the image store macros.
+The first write of a hit into an idle block is driven on its unit bus from the tenth edge after the handle is accepted.
 
 With ``LANES`` = 4, back-to-back hit binds of full blocks sustain one bind every 16 cycles, given that no unit receives more than 16 writes from one block and every unit returns each credit within two cycles of taking its write (within N - 2 cycles for a credit limit of N).
 
@@ -197,9 +197,9 @@ Requests are ordered by the cycle in which they are accepted, and within one cyc
    * - Case
      - Outcome
    * - Bind, then invalidate of its handle
-     - The bind reads a copy fetched or cached before the invalidate. The invalidate takes effect after that read.
+     - The bind reads one whole copy of its handle, either the copy cached or fetched for it before the invalidate or, if that copy was replaced before the bind's turn, a copy fetched at its turn. The invalidate takes effect after that read.
    * - Invalidate, then bind of its handle (also in one cycle)
-     - The bind never reads a copy that was cached or fetched before the invalidate. It waits until the invalidate has taken effect and then misses.
+     - The bind never reads a copy that was cached or fetched before the invalidate. It waits until the invalidate has taken effect. It then misses, unless a prefetch or another bind accepted after the invalidate has fetched the handle again in the meantime.
    * - Invalidate while a fetch of its handle is in flight
      - The fetch is marked. If a bind accepted before the invalidate waits for it, the fill is installed and read, and the held invalidate removes it after the last such read. Otherwise the fill is discarded.
    * - Two binds of one handle
@@ -220,6 +220,9 @@ Requests are ordered by the cycle in which they are accepted, and within one cyc
      - ``cmd_inv_ready`` is low until one takes effect.
    * - Every miss entry busy
      - Binds that miss wait for an entry in acceptance order. A prefetch never takes the last free entry.
+
+These outcomes are free, and a verifier must accept any of them: which way a fill replaces, and so which later binds hit or miss; which miss entry and ARID a fetch takes, and the order of the AR requests; the order in which two complete fills are installed; and whether a bind whose copy was replaced fetches again.
+Clearing CONTROL bit 0 stops acceptance only, and binds already accepted complete.
 
 A bind whose copy was replaced before it read therefore sees memory as it stood at the later fetch.
 You must change a block in memory only together with an invalidate of its handle, and binds accepted before that invalidate may read either version, whole.
@@ -261,6 +264,7 @@ A unit returns a credit by holding ``unit_credit[u]`` high for one cycle per cre
 The block sends a write to unit u only while the writes outstanding on that unit are fewer than its credit limit in the credit register.
 A unit must never return more credits than it has writes outstanding.
 Credits are counted on a free-running clock, so a credit returned while the block is idle is never lost.
+The units are reset with the block by ``rst_n``, because the block forgets every outstanding write at a core reset, and a unit must not return credits for writes taken before it.
 
 Register ring
 -------------
@@ -353,6 +357,9 @@ A core reset sets every register to its default and clears the counters.
      - Error fills
 
 Counters are 32 bits and wrap.
+A bind counts once, as a hit or a miss, at its in-order lookup: a bind that misses and then reads the fill installed for it is one miss, and a bind that completes with no writes is a miss.
+ERRORS counts every fill with an error beat, of a bind or a prefetch, and discarded fills too.
+STALLS counts while CONTROL bit 0 is low as well.
 An event is counted at most two cycles after it happens, and an access served after that sees it.
 The even address reads the low half and captures the high half, which the odd address then returns.
 Writes to counters are ignored.
@@ -362,7 +369,7 @@ Resets
 ------
 
 Each reset enters through a two-flop synchronizer on its own clock.
-Both assertion and release take effect at the second rising edge of that clock after the reset input changes.
+Both assertion and release take effect at the second rising edge of that clock after the reset input changes, or at the third when the change falls inside the first flop's setup and hold window.
 From that edge on, every valid and ready of the domain is low, so no port accepts a transfer while the logic behind it is in reset.
 A reset must stay asserted for at least four cycles of its clock, and the clock must run during it.
 
@@ -377,8 +384,8 @@ A reset must stay asserted for at least four cycles of its clock, and the clock 
    * - ``rst_n`` released
      - At the second ``clk`` edge after release the logic leaves reset, and the readies rise one edge later. A bind accepted in the first cycle that ``cmd_bind_ready`` is high misses, because no copy is valid. Credits start with none outstanding.
    * - ``ring_rst_n`` asserted alone
-     - From the second ``ring_clk`` edge ``ring_out_valid`` is low and the ring node drops the packet in progress. An access already crossing to the core completes there or not, and its read value is lost. The core runs on with its registers unchanged.
+     - From the second ``ring_clk`` edge ``ring_out_valid`` is low and the ring node drops the packet in progress. A write already crossing may or may not change its register, and a read's value is lost. The core runs on, and its registers change only by such a write.
    * - ``ring_rst_n`` released
-     - The node passes words again from the second ``ring_clk`` edge after release. A header that arrives in the first cycle is taken normally.
+     - The node passes words again from the second ``ring_clk`` edge after release. The first valid word after release is taken as a header, so the ring master must restart with idle words. A header that arrives in the first cycle is taken normally.
    * - ``rst_n`` alone while the ring runs
-     - Ring words pass through. Accesses taken while the core is in reset, and up to three ring cycles after it leaves reset, complete without effect and read zero.
+     - Ring words pass through. An access whose request edge (the header for a read, the data word for a write) comes while the core is in reset completes without effect, and a read returns zero. Within three ring cycles of either edge of the core reset, either outcome may occur. A write still crossing when the core reset asserts has no effect, and a read still crossing returns the value read before the reset or zero.

@@ -39,7 +39,8 @@ Clocks, resets and modes
      - ``scan_en`` = 1, both clocks at 5 ns (200 MHz)
 
 Each reset synchronizer is two plain flops without asynchronous clear, so assertion is clocked as well as release.
-The synchronizer output is the synchronous reset of every flop in its domain and also gates every valid and ready of the domain.
+The synchronizer output is the synchronous reset of the flops of its domain and also gates every valid and ready of the domain.
+The flops of the ring crossing are the exception: the synchronizers between the domains, the ring side's held address, direction and write data, and the core side's read value have no reset, so that an access crossing at a reset of either side is answered or discarded cleanly.
 A port output therefore changes only on its own clock, and the parser and the next ring node never see a handshake fall inside their setup window.
 The cost is a reset latency of two edges, which the interface document states.
 The four synchronizer flops are the only unscanned flops.
@@ -174,8 +175,9 @@ Lanes are in block order, lane 0 first.
 Hit pipeline
 ------------
 
-A hit takes six cycles from the edge that accepts the handle (E0) to the edge at which its first write enters an image store macro or its write queue (E6).
+A hit takes seven cycles from the edge that accepts the handle (E0) to the edge at which its first write enters an image store macro's write queue (E7), and the write reaches the macro at E8.
 The limit is seven.
+The plan had a spare stage, which the image store's intake register took so that ``store_ready`` comes from flops.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +198,9 @@ The limit is seven.
    * - E5
      - Lane writes in the expander's lane register
    * - E6
-     - Image store macros or their write queues take the writes
+     - The image store's intake register takes the lane register
+   * - E7
+     - The macros' write queues take the writes
 
 After pair 0 the bind reads only its own way's two banks, one pair a cycle.
 The lookup of the next bind overlaps the last pair of the current one, so back-to-back hits of full blocks leave no bubble in the expander.
@@ -207,6 +211,10 @@ Cache protocol
 
 The interface document gives the outcomes that you see.
 This section gives the mechanism behind them.
+
+Tag port.
+The four tag macros are read together, once a cycle, and the users take turns in a fixed order: install tag write, lookup, invalidate taking effect, prefetch probe, bind probe.
+A prefetch waits for its probe with ``cmd_pref_ready`` low, so at most one prefetch is accepted every two cycles.
 
 Acceptance probe.
 When a bind or prefetch is accepted, its handle probes the valid bits, the tags and the miss entries.
@@ -233,7 +241,9 @@ Installs.
 A complete fill without error is installed into a way of its set.
 The victim is an invalid unheld way if there is one, and otherwise the tree pseudo-LRU choice among the unheld ways.
 The install copies the 16 beats from the fill buffer into the way's two banks, one word a cycle, and then writes the tag and sets the valid bit in a cycle of their own.
-It uses only cycles in which no lookup may use the macros: the compare cycle, a hit waiting for the aligner register, and the cycles in which the next bind is ready while the current one shows pair 6 or 7.
+Each tag macro and bank has one port, so an install waits in the cycles in which a lookup may use it: the compare cycle, a hit waiting for the aligner register, and the cycles in which the next bind is ready while the current one shows pair 6 or 7 or no bind is reading.
+It goes on in every other cycle, idle cycles and cycles with a bind waiting for its fill included.
+The victim's valid bit is cleared at the first beat write, so no lookup or probe hits a way while it is being copied.
 
 Invalidates.
 The scoreboard holds an invalidate with the set of older binds of its handle that have not yet read.
@@ -322,7 +332,7 @@ It waits for the slowest unit while the other units' writes pile up in the fill 
      - 11.000
 
 The intake registers two lane cycles, so ``store_ready`` comes straight from flops, and the queue and ring check is made at the intake's front entry.
-A unit takes a write at the fifth edge after the edge that takes its lane cycle (E6 + 4 for the first write of a hit).
+``unit_valid`` rises at the fourth edge after the edge that takes its lane cycle, E10 for the first write of a hit, and the unit takes the write at the next edge.
 The credit counters run on the free-running clock and count the writes sent.
 With a credit limit of N, a unit keeps its bus busy every cycle only if it returns each credit within N - 2 cycles.
 
@@ -349,21 +359,21 @@ Sizes and margins
    * - Item
      - Derivation
    * - Hit latency
-     - E0 to E6 is six cycles against a limit of seven.
+     - E0 to E7 is seven cycles against a limit of seven, with no stage spare.
    * - Throughput
      - ceil(64 / ``LANES``) cycles per bind: 16 at four lanes, with ``bind_cycles`` times ``LANES`` = 64.
    * - Tag-to-aligner cycle
-     - 937 ps less 30 ps of uncertainty leaves 907 ps. The macro access is 218 ps, 240 ps with the 10% derate, so compare, valid, 4:1 select, wire across the bank row and the aligner flop's setup share about 660 ps.
+     - 937 ps less 30 ps of uncertainty leaves 907 ps. The macro access is 218 ps, 240 ps with the 10% derate, so compare, valid, 4:1 select, wire across the bank row and the aligner flop's setup share about 660 ps. The 5% derate on that logic and any skew between the macros' clock pins and the aligner flops come out of it, leaving about 560 to 590 ps.
    * - Command ports
-     - 375 ps outside leaves 532 ps for the request register's input logic and for the ready output path.
+     - 375 ps outside leaves 532 ps for the request register's input logic and for the ready output path, which includes the reset gate driven from the synchronizer's second flop.
    * - AXI ports
-     - 515 ps outside leaves 392 ps, so the AXI inputs go straight into flops.
+     - 515 ps outside leaves 392 ps, so the AXI inputs go straight into flops, and ``axi_arvalid`` and ``axi_rready`` pass only the reset gate.
    * - Unit ports
      - 470 ps on outputs and 420 ps on credits, so both are registered at the port.
    * - Ring ports
      - 1.8 ns of the 4 ns ring period outside, so the node registers every word.
    * - Scoreboard
-     - Eight binds cover the hit latency plus the time of one block, so a miss of the oldest bind never stops the acceptance of hits behind it for lack of entries.
+     - Eight binds cover the hit latency plus the time of one block, so back-to-back hits never stop for lack of entries. A miss of the oldest bind stops the in-order lookup for the fabric's latency, and ``cmd_bind_ready`` falls once seven more binds are accepted behind it.
    * - Miss entries
      - Four, one per AXI ID and fill buffer slot.
    * - Reset
