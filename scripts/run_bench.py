@@ -37,7 +37,8 @@ for plusargs in bench["plusargs"]:
     with open(logname, "w") as log:
         status = subprocess.call([binary] + plusargs.split() + ["+period_ns=%s" % period],
                                  stdout=log, stderr=subprocess.STDOUT, cwd=root, timeout=120)
-    lines = [line.strip() for line in open(logname, errors="replace") if line.strip()]
+    # Verilator's own report lines follow $finish and begin with a dash
+    lines = [line.strip() for line in open(logname, errors="replace") if line.strip() and not line.startswith("- ")]
     good = status == 0 and lines and lines[-1] == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
     figures = [line for line in lines if line.startswith("FIGURE")]
     print("Bench: %-28s %s in %.1f s %s" % (name, "PASS" if good else "FAIL", time.time() - start,
