@@ -65,7 +65,9 @@
       "+test=records +seed=6",
       "+test=deadlock +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=miss +seed=11",
+      "+test=reset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -180,3 +180,13 @@ The status column says what was run.
      - minor
      - Stated in the interface document.
      - test ``reset``
+   * - P-1
+     - A ring read taken while the core is in reset is answered only once the core leaves reset, so the node is still busy, and a read 4.2 ring cycles after the reset ends returned zero where the interface allowed three cycles.
+     - minor
+     - The interface now allows either outcome up to six ring cycles after the core reset ends; the testbench's check keeps that bound.
+     - test ``ring`` (directed reset-edge case)
+   * - P-2
+     - The planned whole-half swap of the image store waits for the slowest unit and missed ceil(64 / ``LANES``) cycles per bind at 2, 3, 5 and 6 lanes.
+     - serious
+     - Per-unit rings over the two halves, measured at the target at every lane count; this change of the architecture was reviewed again (R3).
+     - test ``workload`` and ``records``

@@ -386,6 +386,6 @@ A reset must stay asserted for at least four cycles of its clock, and the clock 
    * - ``ring_rst_n`` asserted alone
      - From the second ``ring_clk`` edge ``ring_out_valid`` is low and the ring node drops the packet in progress. A write already crossing may or may not change its register, and a read's value is lost. The core runs on, and its registers change only by such a write.
    * - ``ring_rst_n`` released
-     - The node passes words again from the second ``ring_clk`` edge after release. The first valid word after release is taken as a header, so the ring master must restart with idle words. A header that arrives in the first cycle is taken normally.
+     - The node leaves reset at the second ``ring_clk`` edge after release and samples words again from the third. The first valid word after release is taken as a header, so the ring master must restart with idle words. A header sampled at that third edge is taken normally.
    * - ``rst_n`` alone while the ring runs
-     - Ring words pass through. An access whose request edge (the header for a read, the data word for a write) comes while the core is in reset completes without effect, and a read returns zero. Within three ring cycles of either edge of the core reset, either outcome may occur. A write still crossing when the core reset asserts has no effect, and a read still crossing returns the value read before the reset or zero.
+     - Ring words pass through. An access whose request edge (the header for a read, the data word for a write) comes while the core is in reset completes without effect, and a read returns zero. The core answers such a request only after it leaves reset, so the node stays busy, and an access that arrives up to six ring cycles after the core leaves reset may also complete without effect. Within three ring cycles of the start of the core reset, either outcome may occur. A write still crossing when the core reset asserts has no effect, and a read still crossing returns the value read before the reset or zero.

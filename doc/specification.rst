@@ -346,6 +346,7 @@ The request needs at most three core cycles to cross and be served, and the ackn
 A write's request rises with its data word, and the handshake is complete up to five ring cycles later, so five idle words suffice and six keep one ring cycle of margin.
 This holds while the request and acknowledge wires reach their first synchronizer stage within 450 ps, which the constraints bound.
 A request that reaches the core while it is in reset, or within three core cycles after, is answered on a second response line, ``config_discard``, and has no effect.
+The answer comes only once the core has left reset, so the ring side stays busy for up to six ring cycles after the core reset ends.
 A short core reset can fall between two ring edges, so the ring side cannot be relied on to see it.
 The counters are on a gated branch of their own, enabled by any event, a pending access or the reset, and the registers and the handshake stay on the free-running clock.
 

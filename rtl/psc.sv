@@ -1,6 +1,6 @@
 // Pipeline state cache and binder
 module psc #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
