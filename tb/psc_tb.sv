@@ -1144,6 +1144,12 @@ module psc_tb;
     return key;
   endfunction
 
+  function automatic key_t define_key(key_t key, int shape);
+    if (!memory.known(key))
+      memory.define(key, shape, 32'(rng.next()), 0);
+    return key;
+  endfunction
+
   function automatic bit [63:0] handle_for(key_t key);
     return handle_of(key, 16'(rng.next()));
   endfunction
@@ -2037,6 +2043,14 @@ module psc_tb;
     ring_read(COUNTER_BASE + 8'(2 * STALLS + 1), value);
     if (value != 16'h0001)
       fail($sformatf("STALLS high half after the carry: expected 0x0001, seen 0x%04h", value));
+    // Each high half comes from its own counter's capture
+    ring_read(COUNTER_BASE + 8'(2 * INVALIDATES), value);
+    ring_read(COUNTER_BASE + 8'(2 * INVALIDATES + 1), value);
+    if (value != 16'h0000)
+      fail($sformatf("INVALIDATES high half after the STALLS capture: expected 0x0000, seen 0x%04h", value));
+    ring_read(COUNTER_BASE + 8'(2 * STALLS + 1), value);
+    if (value != 16'h0001)
+      fail($sformatf("STALLS high half read again: expected the captured 0x0001, seen 0x%04h", value));
     ring_write(CONTROL, 16'h0003);
     wait_drained();
     note($sformatf("%0d ring reads checked", ring_reads_checked));
@@ -2169,6 +2183,36 @@ module psc_tb;
         push_bind(quad[rng.below(quad.size())], rng.range(0, 3));
     end
     wait_drained();
+
+    // Swap tags between two sets that differ in one set bit
+    // A tag entry read or written at the wrong set would then hit with another block's data.
+    for (int set_bit = 0; set_bit < 5; set_bit++) begin
+      int first_set = 5'(21 + set_bit);
+      int second_set = first_set ^ (1 << set_bit);
+      key_t first_keys[$];
+      key_t second_keys[$];
+      key_t swapped[$];
+      set_axi_timing(100, 100, 2, 8);
+      for (int i = 0; i < 4; i++) begin
+        first_keys.push_back(new_key(first_set, SHAPE_SHORT));
+        second_keys.push_back(new_key(second_set, SHAPE_SHORT));
+      end
+      warm(first_keys);
+      warm(second_keys);
+      for (int i = 0; i < 4; i++) begin
+        swapped.push_back(define_key({second_keys[i][39:5], 5'(first_set)}, SHAPE_SHORT));
+        swapped.push_back(define_key({first_keys[i][39:5], 5'(second_set)}, SHAPE_SHORT));
+      end
+      foreach (swapped[i])
+        push_bind(swapped[i]);
+      wait_drained();
+      foreach (first_keys[i])
+        push_bind(first_keys[i]);
+      foreach (second_keys[i])
+        push_bind(second_keys[i]);
+      wait_drained();
+    end
+    note("tags swapped between sets done");
     check_counters(-1, -1);
   endtask
 
