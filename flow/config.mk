@@ -26,9 +26,12 @@ MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).l
 
 export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export GDS_ALLOW_EMPTY  = fakeram.* fakeregfile.*
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The macros have no layout, and the merge takes a single pattern for them.
+export GDS_ALLOW_EMPTY = fake.*
 
 # Signals route on M2 to M7 and reach the cells' pins on M1. M8 and M9 carry the supply mesh.
 export MIN_ROUTING_LAYER     = M2
@@ -80,3 +83,41 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/check_place.tcl
 
 # Reports
 export ALIGNER_REGISTERS = u_lookup.*pair_data*
+
+# Clock tree
+# The gates move under clk before the tree is built, and the SRAM clock pins that share a net with registers join
+# the register tree after it. Timing is repaired in the hook, once the port budgets follow the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_GATE_MASTER      = ICGx1_ASAP7_75t_L
+export CLOCK_TRUNK_LAYERS     = M5-M6
+export CLOCK_LEAF_BUFFER      = BUFx6f_ASAP7_75t_L
+
+# The tree takes half of the 80 ps skew budget, leaving the rest to the SRAM pins and to routing. A slew of 60 ps
+# at the slow corner keeps the typical corner well under its limit of 60 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 60
+
+# SDC_FILE is unset once the floorplan is done, so the tree hook reads the constraints under a name of its own.
+export FUNCTIONAL_SDC = $(SDC_FILE)
+
+# Timing repair
+# The HB delay cells serve hold repair alone. Before routing, hold repair keeps 10 ps in hand against the change
+# from estimated to extracted wires. The ECO works on extracted wires and keeps 3 ps.
+export HOLD_CELLS        = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export ECO_HOLD_MARGIN   = 3
+
+# Global route
+# Repair on global routes runs in the hook, so that hold repair can take the delay cells.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed route
+# The platform's fill and decap cells go in before the wires.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

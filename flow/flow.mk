@@ -1,4 +1,4 @@
-# Flow stages through placement
+# Flow stages
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_BUILD    ?= build/flow
@@ -11,7 +11,7 @@ REPORTS        = $(LAYOUT_WORK)/reports/asap7/psc/base
 LOGS           = $(LAYOUT_WORK)/logs/asap7/psc/base
 LAYOUT_CONFIG  = flow/config.mk
 
-.PHONY: FORCE synth floorplan place place-report check-floorplan equiv
+.PHONY: FORCE synth floorplan place place-report check-floorplan equiv cts grt route final gds views picture eco
 
 # Stamps of stage inputs
 # A stamp is rewritten only when the content of its inputs or settings changes, so a stage is redone for a real
@@ -131,8 +131,11 @@ place-report: $(RESULTS)/3_place.odb
 check-floorplan: $(FLOW_BUILD)/psc_placed.def
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/psc_placed.def --netlist $(SYNTH_DIR)/psc.v \
 	  --config $(LAYOUT_CONFIG)
+	@mkdir -p build/own/floorplan_bad
+	python3 tests/cases/floorplan_bad/make_bad_case.py --def $(FLOW_BUILD)/psc_placed.def \
+	  --out-def build/own/floorplan_bad/psc.def --out-netlist build/own/floorplan_bad/psc.v
 	python3 scripts/check_floorplan.py --expect-fail tests/cases/floorplan_bad/expected.txt \
-	  --def tests/cases/floorplan_bad/psc.def --netlist tests/cases/floorplan_bad/psc.v --config $(LAYOUT_CONFIG)
+	  --def build/own/floorplan_bad/psc.def --netlist build/own/floorplan_bad/psc.v --config $(LAYOUT_CONFIG)
 
 # Equivalence of the placed netlist with the RTL
 # The scan inputs stay and scan_en is held low. The chains must be stitched, as they are after placement.
@@ -142,3 +145,116 @@ $(FLOW_BUILD)/psc_placed_equiv.v: $(RESULTS)/3_place.odb flow/equiv_netlist.tcl
 equiv: $(FLOW_BUILD)/psc_placed_equiv.v
 	EQUIV_THREADS=$(FLOW_THREADS) $(EQUIV) $(FLOW_BUILD)/equiv $< $(SYNTH_DIR)/stages \
 	  "$(CELL_LIBS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" "$(SYNTH_SOURCES)" "$(SYNTH_PARAMETERS)"
+
+# Clock tree, with setup and hold repair
+$(STAMPS)/cts.sum: FORCE
+	$(call stamp,$(LAYOUT_CONFIG) flow/cts_prepare.tcl flow/cts_repair.tcl flow/repair.tcl flow/measure.tcl $(SYNTH_SDC))
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(LAYOUT) do-4_1_cts
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb
+	$(LAYOUT) do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global route, with repair on its parasitics
+$(STAMPS)/grt.sum: FORCE
+	$(call stamp,$(LAYOUT_CONFIG) flow/grt_prepare.tcl flow/grt_repair.tcl flow/repair.tcl flow/measure.tcl)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
+	$(LAYOUT) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# Fill and detailed route
+$(STAMPS)/route.sum: FORCE
+	$(call stamp,$(LAYOUT_CONFIG) flow/route_prepare.tcl)
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
+	$(LAYOUT) do-5_2_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# Final database, DEF, netlist and parasitics
+$(STAMPS)/final.sum: FORCE
+	$(call stamp,$(LAYOUT_CONFIG) flow/final_prepare.tcl flow/final_timing.tcl flow/measure.tcl)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@grep -h '^\(Clock\|Timing\|Cells\|Scan\):' $(LOGS)/6_report.log > $(REPORTS)/6_figures.txt
+	@cat $(REPORTS)/6_figures.txt
+
+final: $(RESULTS)/6_final.odb
+
+# ECO on the routed database
+# The ECO runs as a variant of its own on the main flow's final database, whose stages stay as they are. Its
+# result is the hand-off layout.
+ECO_VARIANT = eco
+ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/psc/$(ECO_VARIANT)
+ECO_REPORTS = $(LAYOUT_WORK)/reports/asap7/psc/$(ECO_VARIANT)
+ECO_LOGS    = $(LAYOUT_WORK)/logs/asap7/psc/$(ECO_VARIANT)
+ECO_LAYOUT  = $(LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
+
+$(STAMPS)/eco.sum: FORCE
+	$(call stamp,$(LAYOUT_CONFIG) flow/eco.tcl flow/repair.tcl flow/measure.tcl)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sum
+	@mkdir -p $(ECO_RESULTS)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(RESULTS)
+	@test -f $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_LAYOUT) do-6_report
+	@grep -h '^\(Clock\|Timing\|Cells\|Scan\):' $(ECO_LOGS)/6_report.log > $(ECO_REPORTS)/6_figures.txt
+	@cat $(ECO_REPORTS)/6_figures.txt
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+# GDS, merged from the final DEF and the cells' layouts
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_LAYOUT) do-gds
+
+gds: $(ECO_RESULTS)/6_final.gds
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, from constraints without driving cells.
+VIEWS        = $(FLOW_BUILD)/views
+VIEW_CORNERS = slow typical fast
+
+$(ECO_RESULTS)/6_views.sdc: $(ECO_RESULTS)/6_final.odb
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $@
+
+$(VIEWS)/psc_%.lib: $(ECO_RESULTS)/6_views.sdc flow/views.tcl flow/measure.tcl
+	@mkdir -p $(VIEWS)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+	  VIEWS_DIR=$(abspath $(VIEWS)) VIEW_ABSTRACT=$(if $(filter slow,$*),1,0)
+	@test -f $@
+
+$(VIEWS)/psc.lef: $(VIEWS)/psc_slow.lib
+
+$(VIEWS)/psc.%: $(ECO_RESULTS)/6_final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psc_$(corner).lib) $(VIEWS)/psc.lef $(VIEWS)/psc.gds \
+       $(VIEWS)/psc.v $(VIEWS)/psc.spef $(VIEWS)/psc.sdc
+	@ls -l $(VIEWS)
+
+# Layout picture of the final DEF
+PICTURE      = $(FLOW_BUILD)/psc_layout.png
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(PICTURE): $(ECO_RESULTS)/6_final.odb flow/picture.tcl flow/picture_view.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	@test -f $@
+
+picture: $(PICTURE)

@@ -25,8 +25,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays above M5 break the cut spacing rules. M6 and M8 run the same way, so the stacks to the mesh
-# start on the M5 straps.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# start on the M5 straps. Seven rows of cuts keep the stacks' M6 pads under the layer's maximum width of 0.64 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
