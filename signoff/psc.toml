@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/psc/base/1_synth.v"
-def = "build/flow/results/asap7/psc/base/6_final.def"
-gds = "build/flow/results/asap7/psc/base/6_final.gds"
+def = "build/flow/results/asap7/psc/eco/6_final.def"
+gds = "build/flow/results/asap7/psc/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_32x46"

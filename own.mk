@@ -1,0 +1,227 @@
+# Own checks beyond sign-off
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+OWN         = build/own
+OWN_THREADS = 4
+OWN_TIMEOUT = 900
+
+# Layout under test
+# Give OWN_FLOW=build/flow_full, or OWN_DB and OWN_SPEF, to check a later run. By default the latest database of the
+# run is taken, so the clock tree and hold checks fail until a tree exists.
+OWN_FLOW     ?= $(FLOW_BUILD)
+OWN_RESULTS  ?= $(OWN_FLOW)/results/asap7/psc/base
+OWN_REPORTS  ?= $(OWN_FLOW)/reports/asap7/psc/base
+OWN_PLACED   ?= $(OWN_RESULTS)/3_place.odb
+OWN_LATER    = $(wildcard $(OWN_RESULTS)/4_cts.odb $(OWN_RESULTS)/5_route.odb $(OWN_RESULTS)/6_final.odb)
+OWN_DB       ?= $(lastword $(OWN_PLACED) $(OWN_LATER))
+OWN_SPEF     ?= $(if $(findstring 6_final,$(OWN_DB)),$(wildcard $(OWN_RESULTS)/6_final.spef))
+OWN_SYNTH    ?= $(OWN_FLOW)/synth/psc.v
+OWN_CHAINS   ?= $(OWN_REPORTS)/scan_chains.txt
+OWN_DEF      ?= $(OWN_FLOW)/psc_placed.def
+OWN_SDC       = constraints/psc_func.sdc
+
+# Libraries by corner
+OWN_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+OWN_RC       = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+OWN_MACROS   = fakeram_256x128 fakeram_32x46 fakeregfile_64x64
+own_groups    = AO_$(1)_nldm_211120.lib.gz INVBUF_$(1)_nldm_220122.lib.gz OA_$(1)_nldm_211120.lib.gz \
+                SIMPLE_$(1)_nldm_211120.lib.gz SEQ_$(1)_nldm_220123.lib
+own_cell_libs = $(foreach vt,LVT SLVT,$(foreach group,$(call own_groups,$(vt)_$(1)),$(OWN_LIB_DIR)/asap7sc7p5t_$(group)))
+own_libs      = $(call own_cell_libs,$(1)) $(foreach macro,$(OWN_MACROS),$(OWN_LIB_DIR)/$(macro).lib)
+OWN_CORNERS  = slow:SS fast:FF typical:TT
+
+# Specification's targets
+OWN_UTILIZATION_PCT    = 53
+OWN_UTILIZATION_SLACK  = 0.5
+OWN_SKEW_PS            = 80
+OWN_INSERTION_PS       = 350
+OWN_HOLD_PCT           = 10
+OWN_SLVT_PCT           = 25
+OWN_IDLE_PCT           = 15
+
+SIM_RUNNER ?= tools/sim.sh
+OWN_PNR     = OWN_SDC=$(OWN_SDC) OWN_RC=$(OWN_RC) timeout $(OWN_TIMEOUT) \
+              $(PNR_EXE) -exit -no_init -threads $(OWN_THREADS)
+OWN_SIM_RUN = env SIM_THREADS=$(OWN_THREADS) SIM_TIMEOUT=$(OWN_TIMEOUT) $(SIM_RUNNER)
+
+.PHONY: own-checks own-scan-shift own-scan-shift-bad own-reset-x own-reset-x-bad own-utilization own-utilization-bad \
+        own-clock-tree own-clock-tree-bad own-hold-buffers own-hold-buffers-bad own-slvt own-slvt-bad \
+        own-idle-power own-idle-power-bad own-floorplan-bad
+
+# Run a check on its bad input, and pass only if it fails there with every line of the expected messages
+# $(1) command, $(2) log, $(3) file of expected lines
+define own_expect_failure
+	@mkdir -p $(dir $(2))
+	@if ( $(1) ) > $(2) 2>&1; then cat $(2); echo "Own: the check passed on its bad input"; exit 1; fi
+	@cat $(2)
+	@while read -r line; do \
+	  [ -z "$$line" ] || grep -qF -- "$$line" $(2) || { echo "Own: the bad input failed, but not with: $$line"; exit 1; }; \
+	done < $(3)
+	@echo "Own: the check failed on its bad input, as it must"
+endef
+
+# Netlist and cell models of a database
+# $(1) database, $(2) folder
+define own_netlist
+	@mkdir -p $(2)
+	OWN_DB=$(1) OWN_NETLIST=$(2)/psc.v OWN_MACROS=22 $(OWN_PNR) scripts/check_netlist.tcl
+	python3 scripts/check_gate_cells.py --netlist $(2)/psc.v $(foreach lib,$(call own_cell_libs,TT),--liberty $(lib)) \
+	  $(foreach macro,$(OWN_MACROS),--macro-model models/$(macro).v) --out $(2)/cells
+endef
+
+OWN_GATE_MODELS = $(1)/cells/cells.v $(1)/cells/cells_extra.v $(foreach macro,$(OWN_MACROS),models/$(macro).v)
+
+# Scan shift through every chain
+own-scan-shift:
+	$(call own_netlist,$(OWN_DB),$(OWN)/scan)
+	python3 scripts/check_scan_shift.py --netlist $(OWN)/scan/psc.v --chains $(OWN_CHAINS) --build $(OWN)/scan/sim \
+	  --simulator "$(OWN_SIM_RUN)" $(foreach model,$(call OWN_GATE_MODELS,$(OWN)/scan),--models $(model))
+
+own-scan-shift-bad:
+	$(call own_netlist,$(OWN_DB),$(OWN)/scan_bad)
+	python3 tests/cases/scan_shift/make_bad_case.py --netlist $(OWN)/scan_bad/psc.v --chains $(OWN_CHAINS) \
+	  --out $(OWN)/scan_bad/psc_broken.v
+	$(call own_expect_failure,python3 scripts/check_scan_shift.py --netlist $(OWN)/scan_bad/psc_broken.v \
+	  --chains $(OWN_CHAINS) --build $(OWN)/scan_bad/sim --simulator "$(OWN_SIM_RUN)" \
+	  $(foreach model,$(call OWN_GATE_MODELS,$(OWN)/scan_bad),--models $(model)),$(OWN)/scan_bad/check.log,\
+	  tests/cases/scan_shift/expected.txt)
+
+# Four-state reset of the RTL
+own-reset-x:
+	python3 scripts/check_reset_x.py --simulator "$(OWN_SIM_RUN)" --build $(OWN)/reset_x
+
+own-reset-x-bad:
+	rm -rf $(OWN)/reset_x_bad
+	mkdir -p $(OWN)/reset_x_bad
+	cp -r rtl $(OWN)/reset_x_bad/rtl
+	cd $(OWN)/reset_x_bad && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/tests/cases/reset_x/remove_reset.patch
+	$(call own_expect_failure,python3 scripts/check_reset_x.py --simulator "$(OWN_SIM_RUN)" \
+	  --rtl $(OWN)/reset_x_bad/rtl --build $(OWN)/reset_x_bad/sim,$(OWN)/reset_x_bad/check.log,\
+	  tests/cases/reset_x/expected.txt)
+
+# Core utilization
+own-utilization:
+	OWN_DB=$(OWN_DB) OWN_SYNTH_NETLIST=$(OWN_SYNTH) OWN_UTILIZATION_PCT=$(OWN_UTILIZATION_PCT) \
+	  OWN_UTILIZATION_TOLERANCE=$(OWN_UTILIZATION_SLACK) $(OWN_PNR) scripts/check_utilization.tcl
+
+own-utilization-bad:
+	@mkdir -p $(OWN)/utilization_bad
+	python3 tests/cases/utilization/make_bad_case.py $(OWN_SYNTH) $(OWN)/utilization_bad/psc.v
+	$(call own_expect_failure,OWN_DB=$(OWN_DB) OWN_SYNTH_NETLIST=$(OWN)/utilization_bad/psc.v \
+	  OWN_UTILIZATION_PCT=$(OWN_UTILIZATION_PCT) OWN_UTILIZATION_TOLERANCE=$(OWN_UTILIZATION_SLACK) \
+	  $(OWN_PNR) scripts/check_utilization.tcl,$(OWN)/utilization_bad/check.log,tests/cases/utilization/expected.txt)
+
+# Clock skew and insertion delay at every corner
+# $(1) database, $(2) parasitics
+define own_clock_tree
+	status=0; for corner in $(OWN_CORNERS); do \
+	  OWN_CORNER=$${corner%%:*} OWN_LIBS="$(call own_libs,$${corner##*:})" OWN_DB=$(1) OWN_SPEF=$(2) \
+	  OWN_SKEW_LIMIT_PS=$(OWN_SKEW_PS) OWN_INSERTION_LIMIT_PS=$(OWN_INSERTION_PS) \
+	  OWN_MACRO_CLOCK_PINS=32 OWN_PERIOD_PS=937 \
+	  $(OWN_PNR) scripts/check_clock_tree.tcl || status=1; \
+	done; exit $$status
+endef
+
+own-clock-tree:
+	$(call own_clock_tree,$(OWN_DB),$(OWN_SPEF))
+
+own-clock-tree-bad:
+	@mkdir -p $(OWN)/clock_tree_bad
+	OWN_DB=$(OWN_PLACED) OWN_LIBS="$(call own_libs,SS)" OWN_BAD_DB=$(OWN)/clock_tree_bad/psc.odb OWN_BAD_STAGES=8 \
+	  $(OWN_PNR) tests/cases/clock_tree/make_bad_case.tcl > $(OWN)/clock_tree_bad/make.log 2>&1 \
+	  || { tail $(OWN)/clock_tree_bad/make.log; exit 1; }
+	$(call own_expect_failure,$(call own_clock_tree,$(OWN)/clock_tree_bad/psc.odb,),$(OWN)/clock_tree_bad/check.log,\
+	  tests/cases/clock_tree/expected.txt)
+
+# Hold repair share of the cell area
+OWN_HOLD = OWN_HOLD_LIMIT_PCT=$(OWN_HOLD_PCT) OWN_HOLD_NAMES='hold*' OWN_DELAY_CELLS='HB*' OWN_LIBS="$(call own_libs,SS)"
+
+own-hold-buffers:
+	OWN_DB=$(OWN_DB) $(OWN_HOLD) $(OWN_PNR) scripts/check_hold_buffers.tcl
+
+own-hold-buffers-bad:
+	@mkdir -p $(OWN)/hold_buffers_bad
+	OWN_DB=$(OWN_PLACED) OWN_LIBS="$(call own_libs,FF)" OWN_BAD_DB=$(OWN)/hold_buffers_bad/psc.odb \
+	  OWN_BAD_HOLD_MARGIN=150 $(OWN_PNR) tests/cases/hold_buffers/make_bad_case.tcl > $(OWN)/hold_buffers_bad/make.log \
+	  2>&1 || { tail $(OWN)/hold_buffers_bad/make.log; exit 1; }
+	$(call own_expect_failure,OWN_DB=$(OWN)/hold_buffers_bad/psc.odb $(OWN_HOLD) \
+	  $(OWN_PNR) scripts/check_hold_buffers.tcl,$(OWN)/hold_buffers_bad/check.log,tests/cases/hold_buffers/expected.txt)
+
+# SLVT share of the cells
+OWN_SLVT = OWN_SLVT_LIMIT_PCT=$(OWN_SLVT_PCT) OWN_SLVT_CELLS='*_ASAP7_75t_SL'
+
+own-slvt:
+	OWN_DB=$(OWN_DB) $(OWN_SLVT) $(OWN_PNR) scripts/check_slvt.tcl
+
+own-slvt-bad:
+	@mkdir -p $(OWN)/slvt_bad
+	OWN_DB=$(OWN_DB) OWN_BAD_DB=$(OWN)/slvt_bad/psc.odb $(OWN_PNR) tests/cases/slvt/make_bad_case.tcl
+	$(call own_expect_failure,OWN_DB=$(OWN)/slvt_bad/psc.odb $(OWN_SLVT) $(OWN_PNR) scripts/check_slvt.tcl,\
+	  $(OWN)/slvt_bad/check.log,tests/cases/slvt/expected.txt)
+
+# Idle power against the sustained workload, at the typical corner
+# The workload runs on the netlist of the database under test. Its activity is dumped from just before the sustained
+# window, so that the file holds both windows and little else.
+# $(1) database, $(2) parasitics, $(3) folder
+OWN_DUMP_FROM_NS = 3000
+
+define own_activity
+	$(call own_netlist,$(1),$(2))
+	printf '%s\n' $(call OWN_GATE_MODELS,$(2)) $(2)/psc.v tb/psc_ref.sv tb/psc_tb.sv tests/psc_power_tb.sv > $(2)/files.f
+	$(OWN_SIM_RUN) $(2)/files.f psc_power_tb $(2)/workload.log +test=workload +period_ns=0.937 \
+	  +dump=$(abspath $(2))/workload.vcd +dump_from_ns=$(OWN_DUMP_FROM_NS) || { tail -20 $(2)/workload.log; exit 1; }
+	@grep -E '^(FIGURE|BENCH)' $(2)/workload.log
+endef
+
+# $(1) database, $(2) parasitics, $(3) folder
+own_power_check = OWN_DB=$(1) OWN_SPEF=$(2) OWN_LIBS="$(call own_libs,TT)" OWN_VCD=$(3)/workload.vcd \
+  OWN_VCD_SCOPE=psc_power_tb/bench/dut OWN_SIM_LOG=$(3)/workload.log OWN_DUMP_FROM_NS=$(OWN_DUMP_FROM_NS) OWN_WORK=$(3) \
+  OWN_IDLE_LIMIT_PCT=$(OWN_IDLE_PCT) $(OWN_PNR) scripts/check_idle_power.tcl
+
+own-idle-power:
+	$(call own_activity,$(OWN_DB),$(OWN)/idle_power)
+	$(call own_power_check,$(OWN_DB),$(OWN_SPEF),$(OWN)/idle_power)
+	rm -f $(OWN)/idle_power/workload.vcd
+
+own-idle-power-bad:
+	@mkdir -p $(OWN)/idle_power_bad
+	OWN_DB=$(OWN_PLACED) OWN_BAD_DB=$(OWN)/idle_power_bad/psc.odb $(OWN_PNR) tests/cases/idle_power/make_bad_case.tcl
+	$(call own_activity,$(OWN)/idle_power_bad/psc.odb,$(OWN)/idle_power_bad)
+	$(call own_expect_failure,$(call own_power_check,$(OWN)/idle_power_bad/psc.odb,,$(OWN)/idle_power_bad),\
+	  $(OWN)/idle_power_bad/check.log,tests/cases/idle_power/expected.txt)
+	rm -f $(OWN)/idle_power_bad/workload.vcd
+
+# Floorplan check on its bad case, built from the placed DEF
+# The placed DEF is read as it stands and never rebuilt from here.
+own-floorplan-bad:
+	@test -f $(OWN_DEF) || { echo "Own: $(OWN_DEF) is missing"; exit 1; }
+	@mkdir -p $(OWN)/floorplan_bad
+	python3 tests/cases/floorplan_bad/make_bad_case.py --def $(OWN_DEF) --out-def $(OWN)/floorplan_bad/psc.def \
+	  --out-netlist $(OWN)/floorplan_bad/psc.v
+	python3 scripts/check_floorplan.py --expect-fail tests/cases/floorplan_bad/expected.txt \
+	  --def $(OWN)/floorplan_bad/psc.def --netlist $(OWN)/floorplan_bad/psc.v --config $(LAYOUT_CONFIG)
+
+# Every own check, on the layout under test and on its bad input
+OWN_CHECKS = own-scan-shift own-scan-shift-bad own-reset-x own-reset-x-bad own-utilization own-utilization-bad \
+             own-clock-tree own-clock-tree-bad own-hold-buffers own-hold-buffers-bad own-slvt own-slvt-bad \
+             own-idle-power own-idle-power-bad own-floorplan-bad
+
+own-checks:
+	@mkdir -p $(OWN)/logs
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  echo "Own: $$check on $(OWN_DB)"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(OWN)/logs/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; failures="$$failures $$check"; \
+	  fi; \
+	  grep -E '(: FAIL |passes$$|: [0-9.]+%|skew|chains pass|unknown after|as it must|fails exactly)' \
+	    $(OWN)/logs/$$check.log | tail -4 | sed 's/^/Own:   /'; \
+	  echo "Own: $$check $$verdict in $$(( $$(date +%s) - start )) s, log in $(OWN)/logs/$$check.log"; \
+	done; \
+	echo "Own: failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
