@@ -196,6 +196,13 @@ module psc_lookup (
 
   assign cached = |hit;
 
+  // Check that no set holds a handle in two ways
+  always_ff @(posedge clk) begin
+    if (~rst & (compare_kind_q != NONE)) begin
+      assert ((hit & (hit - 4'd1)) == 4'd0);
+    end
+  end
+
   // Advance the current bind
   logic take;
   logic finish;
