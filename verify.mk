@@ -24,3 +24,12 @@ signoff-early: $(FLOW_BUILD)/psc_placed.def
 # Continuous integration
 ci:
 	bash scripts/ci_steps.sh
+
+# Whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command and the own checks
+# The command's verdict and the own checks' count are both printed, and either failing fails the target.
+signoff:
+	$(MAKE) gds views picture
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) own-checks OWN_DB=$(ECO_RESULTS)/6_final.odb OWN_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	exit $$status

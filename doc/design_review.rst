@@ -123,8 +123,8 @@ The status column says what was run.
    * - R3-3
      - A bind whose probe's copy was replaced fetches into a new entry while a younger bind's fetch of the same handle is in flight, so one handle can be valid in two ways and the way select ORs two versions.
      - serious
-     - Open: the lookup is to join an in-flight entry of its handle, and an install whose handle is already valid in the set is to be dropped.
-     - open; directed test to be written
+     - No fault in the RTL: the lookup already joins an in-flight entry under the marking rule, and an allocation counts as a match for the next probe. The specification's text was wrong and now states the join. An assertion checks that at most one way matches at every compare.
+     - test ``invalidate`` (cases A and B, directed); assertion in the lookup
    * - R3-4
      - The install-slot rule, read as a list of the only cycles an install may use, never lets a lone waiting miss install.
      - serious

@@ -213,8 +213,11 @@ The interface document gives the outcomes that you see.
 This section gives the mechanism behind them.
 
 Tag port.
-The four tag macros are read together, once a cycle, and the users take turns in a fixed order: install tag write, lookup, invalidate taking effect, prefetch probe, bind probe.
-A prefetch waits for its probe with ``cmd_pref_ready`` low, so at most one prefetch is accepted every two cycles.
+The four tag macros are read together, once a cycle.
+The in-order lookup comes first, then an install's tag write, then the query register, which holds one probe or invalidate at a time.
+The query register is loaded in the order invalidate taking effect, prefetch probe, bind probe, and a probe already in it is read before a newer one.
+An allocation made by one compare counts as a matching entry for the next, so two probes of one handle never both fetch it.
+A prefetch keeps ``cmd_pref_ready`` low until it is loaded into the query register, so at most one prefetch is accepted every two cycles while the prefetch enable is on.
 
 Acceptance probe.
 When a bind or prefetch is accepted, its handle probes the valid bits, the tags and the miss entries.
@@ -228,7 +231,9 @@ In-order lookup.
 Binds are looked up in acceptance order, one at a time, at E1 and E2.
 A bind held by an invalidate of its handle is not looked up until the invalidate has taken effect.
 A hit holds its way.
-A miss waits for the fill of its entry, or takes an entry when its probe's copy was replaced in the meantime.
+A miss first joins an in-flight entry of its handle that is unmarked, or marked by an invalidate younger than the bind, and waits for its fill.
+It takes a new entry only when there is none that it may join.
+An entry marked by an older invalidate has no waiter by then, because that invalidate has taken effect, so its fill is discarded, and a handle is never valid in two ways of a set.
 When that fill is installed while the bind is next, the install holds the way for it and the bind is looked up again and hits.
 
 Holds.
@@ -241,9 +246,12 @@ Installs.
 A complete fill without error is installed into a way of its set.
 The victim is an invalid unheld way if there is one, and otherwise the tree pseudo-LRU choice among the unheld ways.
 The install copies the 16 beats from the fill buffer into the way's two banks, one word a cycle, and then writes the tag and sets the valid bit in a cycle of their own.
-Each tag macro and bank has one port, so an install waits in the cycles in which a lookup may use it: the compare cycle, a hit waiting for the aligner register, and the cycles in which the next bind is ready while the current one shows pair 6 or 7 or no bind is reading.
+Each tag macro and bank has one port.
+An install begins outside a lookup's compare cycle and the cycle after a hit.
+Its beat writes wait while a lookup may read the banks, and while the bind reading still has pairs to read from the install's way.
+Its tag write waits only while the next bind is ready to read the tags.
 It goes on in every other cycle, idle cycles and cycles with a bind waiting for its fill included.
-The victim's valid bit is cleared at the first beat write, so no lookup or probe hits a way while it is being copied.
+The victim's valid bit is cleared when the install begins, in the cycle the victim is chosen, so no lookup or probe hits a way while it is being copied.
 
 Invalidates.
 The scoreboard holds an invalidate with the set of older binds of its handle that have not yet read.

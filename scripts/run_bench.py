@@ -15,7 +15,7 @@ os.makedirs(build, exist_ok=True)
 # Build the bench once
 sources = design["files"] + ["models/%s.v" % name for name in design["macros"]]
 sources += ["models/ICGx1_ASAP7_75t_L.v"] + bench["files"]
-command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
            "-j", os.environ.get("BENCH_THREADS", "8"), "--top-module", bench["top"],
            "-Mdir", os.path.join(build, "obj"), "-o", "bench"] + [os.path.join(root, s) for s in sources]
 print("Bench: building %d sources" % len(sources), flush=True)

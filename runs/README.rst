@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something.
+Setup is the worst slack at SS, hold the worst at SS and FF, both in ps.
+Area is the standard-cell area in um2, without the macros.
+A record of each run that decided something stands in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 9 7 8 10 8 10 10 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+     - Record
+   * - R01
+     - bcacaf9
+     - synthesis, ``LANES`` = 4
+     - est. -35
+     - 
+     - 
+     - 
+     - 
+     - 4,276
+     - 32,923
+     - ``r01_first_synthesis.rst``
+   * - R02
+     - bcacaf9
+     - synthesis, ``LANES`` = 5 and 6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,520 and 44,823
+     - ``r01_first_synthesis.rst``
+   * - R03
+     - 028ac64
+     - detailed placement, ``LANES`` = 4
+     - +102
+     - 0
+     - -16.6 (ideal clocks)
+     - 
+     - 
+     - 
+     - 37,677
+     - ``r03_first_placement.rst``
+   * - R04
+     - 6eb79fa
+     - GDS and ECO, ``LANES`` = 6
+     - +50.2
+     - 0
+     - +9.0
+     - 0
+     - 168 (2 rules)
+     - 7,676
+     - 56,453
+     - ``r04_first_full_pass.rst``
