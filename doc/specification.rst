@@ -389,3 +389,59 @@ Sizes and margins
      - Two edges to assert and two to release, and at least four cycles asserted.
    * - Ring gap
      - Six idle words between a data word and the next header.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle sized from the synthesized area at 53% utilization, cells and macros over the core.
+At six lanes the netlist holds 44,800 cells, and the core comes out near 272 x 136 um.
+The flow computes the outline from the netlist on every run, so it follows the RTL.
+
+.. code-block:: text
+
+                 north: axi_* over the fill buffer, clk in the middle
+   +--------+-----------+----------------------------------+-------------+
+   | req,   | fill      | tags (4), compare, aligner,      | image store |
+   | score- | buffer,   | expander                         | two columns |
+   | board, | miss      +----------------------------------+ of four,    |
+   | ring,  | E0 ch E1 | E2 ch E3 | O0 ch O1 | O2 ch O3     | pins facing |
+   | config | data banks along the south edge, 84 um tall   | a channel;  |
+   +--------+-----------------------------------------------+ drain      |
+   west: cmd_*, rst_n in the middle; ring_*, scan_* south-west   east: unit_*
+
+The data banks stand along the south edge, even banks of ways 0 to 3 and then odd banks, paired so that the pin edges of a pair face a shared channel, where the first level of the way select sits.
+They are flipped to bring their read pins, which lie in the lower 37 um of the left edge in R0, to the top next to the aligner register.
+The four tag macros sit together at the centre above the banks, beside the compare logic.
+The fill buffer sits west of the tags under the AXI pins, and the image store stands in two columns of four on the east edge, next to the unit bus pins.
+Every macro has a halo of 2.16 um, and soft blockages of 3.24 um cover the mouths of the bank channels while leaving the mux rows inside them open.
+``flow/macros.tcl`` finds each macro by its master and role and places it on the placement grid in R0, MX, MY or R180.
+
+Pins are placed by interface: the command channels and ``rst_n`` in the middle of the west edge, the ring and scan ports in its south-west part, the AXI ports on the north edge over the fill buffer, ``clk`` at the middle of the north edge and the unit buses on the east edge.
+
+Clock tree
+----------
+
+The tree is built from ``clk`` at the middle of the north edge, with the trunk on M5 and M6, so the longest branch stays near 200 um (DR-14).
+The clock gates, one for each unit's gated branch and each macro group, are moved under the clock pin before the tree is built, so that an idle block clocks only the request intake, the credit counters, the gate enables, the registers and the ring handshake.
+The image store's sixteen macro clock pins share gated nets with flops; they are taken off the tree before it is built and then each gets its own leaf buffer beside the macro, fed from the branch of the nearest flops.
+The banks, tags and fill buffer have gates that drive only macros, and their branches are balanced against the register tree.
+After the tree the constraints are read again with the tree built, so the port budgets follow it, and setup, hold and slew are repaired, with the HB delay cells allowed for hold only.
+
+The targets are 80 ps of skew across flops and the 32 SRAM clock pins, at most 350 ps of insertion delay at the clock pin, and hold buffers under 10% of the cell area.
+
+Power grid
+----------
+
+M1 and M2 follow the rails, M5 and M6 straps join them to a mesh on M8 and M9, and the M5 straps cross every macro and reach its M4 supply pins through a macro grid.
+Signals route on M2 to M7, with pin access on M1.
+The via stacks from M5 to M8 use seven rows of cuts, which keeps their M6 pads under the layer's maximum width.
+The static drop is held within 3% per rail with 2.0 mW per data bank, 0.6 mW per 64x64 macro and 0.4 mW per tag macro added to the cells' power.
+
+Test
+----
+
+Every flop but the four reset synchronizer flops is replaced by a scan flop after the floorplan, and eight chains are stitched by location after the first global placement.
+Chains 0 to 6 hold the ``clk`` flops and chain 7 the ring node's flops, and no chain ends on a synchronizer's first stage.
+ASAP7's scan flop has only an inverted output, so each stage inverts, and a chain of odd length gets an inverter before its output.
+``scan_en`` drives the clock gates' test enables and has a buffer tree of its own.
+In the ``shift`` mode both clocks run at 5 ns with ``scan_en`` held at 1.
