@@ -11,6 +11,7 @@ sim:
 
 # Protocol models, outside CI
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
 # Sign-off of the sources: lock, design, testbench and mutants

@@ -190,3 +190,38 @@ The status column says what was run.
      - serious
      - Per-unit rings over the two halves, measured at the target at every lane count; this change of the architecture was reviewed again (R3).
      - test ``workload`` and ``records``
+   * - M-1
+     - A bind younger than an invalidate probes and takes the last free entry, fetches its handle beside the marked fetch, and both copies are installed (message model).
+     - serious
+     - A bind held by an invalidate does not probe, and no probe takes the last free entry.
+     - message model; test ``invalidate`` (cases A and B)
+   * - M-2
+     - Fills for two younger binds hold both ways, and the oldest bind's fill never installs (message model, three binds on two ways).
+     - serious
+     - Only the fill for the bind looked up next holds its way (R2-1).
+     - message model; test ``deadlock``
+   * - M-3
+     - A marked or error fill is freed at the edge at which the next bind joins it, so the bind waits for nothing (pipeline model).
+     - serious
+     - No entry is freed at an edge at which a lookup compares tags.
+     - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs
+   * - M-4
+     - An install starts in a lookup's compare cycle and picks the way that lookup hits (pipeline model).
+     - serious
+     - No install begins in a compare cycle.
+     - pipeline model; the RTL's install start excludes the compare cycle; no directed test
+   * - M-5
+     - An install completes at the edge at which the next bind joins it and frees the entry without seeing the waiter (pipeline model).
+     - serious
+     - No install finishes in a compare cycle.
+     - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs
+   * - M-6
+     - An invalidate marks an entry after its install began, takes effect while the way's valid bit is clear, and the old copy becomes valid afterwards (pipeline model).
+     - serious
+     - The install checks the mark again at the tag write.
+     - pipeline model; the RTL stops such an install before its tag write; no directed test yet
+   * - M-7
+     - An entry is freed at the edge at which a bind's probe links to it, and the link later points at another handle's fetch (pipeline model).
+     - serious
+     - No entry is freed at an edge at which a bind's probe compares tags.
+     - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs

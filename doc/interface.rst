@@ -219,7 +219,7 @@ Requests are ordered by the cycle in which they are accepted, and within one cyc
    * - Two invalidates held
      - ``cmd_inv_ready`` is low until one takes effect.
    * - Every miss entry busy
-     - Binds that miss wait for an entry in acceptance order. A prefetch never takes the last free entry.
+     - No probe takes the last free entry, so the in-order lookup of the oldest waiting bind always finds one. A probe that finds no entry it may take starts nothing, and its bind fetches at its lookup. A prefetch that finds none is dropped.
 
 These outcomes are free, and a verifier must accept any of them: which way a fill replaces, and so which later binds hit or miss; which miss entry and ARID a fetch takes, and the order of the AR requests; the order in which two complete fills are installed; and whether a bind whose copy was replaced fetches again.
 Clearing CONTROL bit 0 stops acceptance only, and binds already accepted complete.

@@ -260,6 +260,13 @@ At acceptance it marks every miss entry in flight for its handle.
 A marked fill is installed only if a bind older than the invalidate waits for it, and is otherwise discarded.
 A marked fill already being installed with no such waiter is stopped before its tag is written, and its valid bit stays clear.
 
+Same-edge hazards.
+The pipeline protocol model found five hazards of one edge, and these rules close them.
+No miss entry is freed, by an install, a discard or an error, at an edge at which a lookup or a bind's probe compares tags, because a bind may join it at that edge.
+No install begins or finishes in a lookup's compare cycle.
+An install checks its entry's mark again when it writes the tag, because an invalidate may mark it after the install began.
+The protocol models document lists each case with its trace.
+
 Errors.
 A fill with an error beat is never installed.
 Every bind linked to it, at its probe or at its lookup, is presented to the aligner as an empty pair (``pair_empty``) and completes with no writes.

@@ -1,0 +1,342 @@
+Protocol models
+===============
+
+The cache protocol of ``psc`` is checked in two Murphi models, which Rumur turns into C checkers that visit every reachable state.
+The message model (``model/messages.m``) treats the units as agents that exchange messages.
+The pipeline model (``model/pipeline.m``) follows the lookup, miss and read path cycle by cycle, with every table that the protocol reads and writes.
+Both models check the rules that the Interface document gives in its sections Ordering rules, Bind, prefetch and invalidate, and AXI4 read master, and the mechanism that the Specification gives in its sections Units, Hit pipeline and Cache protocol.
+
+Running the models
+------------------
+
+You need the Debian package ``rumur`` and a C compiler.
+From the repository root, run:
+
+.. code-block:: sh
+
+   make -C model
+
+Each model is turned into C, compiled with ``-O2 -mcx16`` and run with four threads and a limit of 300 s.
+A line per model reports PASS or FAIL, and the target exits non-zero when a model reports an error, misses a cover, fails to build or is aborted at the limit.
+Generated C, checkers and logs go to ``build/model/``.
+
+Two further targets are not part of the default run:
+
+* ``make -C model counterexamples`` runs each rule as first written (see Counterexamples) on one thread, so that Rumur reports the shortest trace, and checks that the expected error appears.
+  It takes about six and a half minutes.
+* ``make -C model pipeline-liveness`` runs the pipeline model with the liveness property added, with a limit of 600 s.
+  It took 286 s, close to the limit of the default run, which is why the default run checks the pipeline for states without progress instead.
+
+Size
+----
+
+Both models hold one set, the smallest size at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Design
+     - Models
+   * - Handles in the set
+     - any
+     - 3
+   * - Ways
+     - 4
+     - 2
+   * - Miss entries
+     - 4
+     - 2
+   * - Binds
+     - 8 in flight
+     - 3 in a run
+   * - Invalidates
+     - 2 held
+     - 1 in a run
+   * - Prefetches
+     - any
+     - 1 in a run
+   * - Word pairs read per bind
+     - 8
+     - 2 (pipeline model)
+
+The request counts are totals for a run, and the environment may send them in any order and at any time.
+Three binds are needed because one counterexample (hold-for-any-waiter below) needs an oldest bind and two younger binds holding both ways.
+
+Results
+-------
+
+These runs used the models as checked in, on the 15-core development machine while other jobs ran on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Check time
+     - Result
+   * - ``messages``
+     - 2,839,246
+     - 12,026,586
+     - 110 s
+     - pass
+   * - ``pipeline``
+     - 1,547,761
+     - 4,918,863
+     - 42 s
+     - pass
+   * - ``pipeline-liveness``
+     - 1,547,761
+     - 4,918,863
+     - 286 s
+     - pass
+
+``make -C model`` took 3 min 39 s in all, generation and compilation included.
+Every cover of both models was reached, so the runs saw, among others, a marked fill awaited by a bind older than its invalidate, a fill waiting while every way was held, an error fill reaching its bind through a probe, two binds holding ways, and the next lookup overlapping the last pair.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - How it is made
+   * - Ownership
+     - A bind records the copy that its first read returns, and every later read must return the same copy from a way that has not been rewritten or removed since. A bind accepted after an invalidate must never read a copy whose fetch was issued before it. A lookup must never find two valid ways with its handle.
+   * - Data
+     - The copy that a bind reads must be of its own handle, and its memory version must be at least the one current when the bind was accepted.
+   * - Order
+     - Binds complete in acceptance order.
+   * - Holds
+     - At most two binds hold ways, and an invalidate never removes a held way.
+   * - Tables
+     - In the pipeline model, a waiting bind must name a busy entry that waits for it, and a bind's link must name a busy entry of its handle.
+   * - Deadlock
+     - The message model checks the liveness property that every accepted bind completes, which Rumur proves by showing that a state with every bind complete is reachable from every state. It also reports any state in which no rule can fire before the run is over. The pipeline model reports an error when an idle cycle changes nothing while work is pending and no fetch is outstanding.
+
+Memory is modelled by a version per handle.
+An invalidate changes its handle's memory when it is accepted, and a fill returns any version between the one current when its read address was sent and the one current at its last beat.
+
+Message model
+-------------
+
+The agents are the scoreboard, the lookup (tags, valid bits, holds and miss entries, which the hardware reads in one cycle), the fabric and the reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - Message
+     - From
+     - To
+     - Meaning
+   * - Probe
+     - scoreboard
+     - lookup
+     - Acceptance probe of a bind, in acceptance order with prefetches and marks
+   * - Prefetch
+     - scoreboard
+     - lookup
+     - Prefetch accepted
+   * - Mark
+     - scoreboard
+     - lookup
+     - Invalidate accepted, which marks the fetches in flight for its handle
+   * - Lookup
+     - scoreboard
+     - lookup
+     - In-order lookup of a bind
+   * - Remove
+     - scoreboard
+     - lookup
+     - Held invalidate takes effect
+   * - Read address
+     - lookup
+     - fabric
+     - Fetch on the entry's ID
+   * - Fill
+     - fabric
+     - lookup
+     - All beats of one fetch, with the memory version and an error flag
+   * - Start, Empty
+     - lookup
+     - reader
+     - The bind may read its way, or completes with no writes
+   * - End
+     - reader
+     - lookup
+     - Last read, after which the lookup releases the holds and reports the bind done
+
+Installs and discards are steps of the lookup agent on a returned fill, with the victim chosen freely among the unheld ways.
+The reader makes a first and a last read as separate steps, so that an install or a removal between them is seen.
+A message that the receiving state does not expect is an error: a fill for an entry that is not fetching, a read address on an ID still outstanding, a start for a bind out of order, an end for a bind that has not read, a completion for a bind that was not looked up, and a second waiter for one fill.
+
+Pipeline model
+--------------
+
+One rule is one clock edge.
+Before each edge a rule latches the requests for that edge, which may be any mix of an invalidate, a bind and a prefetch, taken in that order at the edge.
+The clock rule then chooses whether a fill returns and with which version and error, whether the aligner takes its pair, which unheld way an install that starts will replace, and whether an install in progress takes a further cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - What the model does
+   * - E0
+     - The bind enters the scoreboard with a pending probe, unless an invalidate of its handle holds it.
+   * - E1
+     - The oldest queued bind is loaded into the lookup register when every older bind has completed or is being read, and no held invalidate of its handle is older. Its pending probe is dropped.
+   * - E2
+     - The tag macros and data banks of every way are sampled.
+   * - E3
+     - The sampled tags are compared with the valid bits. A hit holds the way and lands pair 0 from the sample if the aligner register is free, or waits for it. A miss joins an entry of its handle (an unmarked one first, a marked one only if the bind is older than the invalidate) or takes a free entry. A bind failed by an error fill is presented as an empty pair.
+
+The tables are the valid bits, the tag words, the bank contents, the way holds, the miss entries with their marks, waiters and fills, the scoreboard with each bind's probe flag and link, the held invalidate, the lookup register with its samples, the prefetch probe register, the probe compare register and the aligner register.
+The tag port serves, in this order, an install's tag write, the lookup's address cycle, an invalidate taking effect, the prefetch probe and the oldest pending bind probe.
+Because an install waits while the lookup addresses and compares, the first two never meet.
+A probe compares in the cycle after its sample.
+It links its bind to an entry that the bind may join, or takes a free entry when that leaves one free.
+At most one entry is allocated a cycle, the lookup before a probe.
+An install starts by clearing the victim's valid bit with its first beat and finishes by writing the tag and setting the valid bit, one install at a time.
+The stalls are those that the Specification states, and those that the counterexamples below add:
+
+* installs wait while the lookup addresses the macros (E1 to E2) and while it compares (E2 to E3)
+* no entry is freed while the lookup compares or a bind's probe compares
+* the aligner may stall for any number of cycles
+* the prefetch ready stays low while a prefetch waits for its probe
+
+Counterexamples
+---------------
+
+Each rule as first written is kept behind a constant at the top of its model, so that ``make -C model counterexamples`` reproduces the trace.
+X, Y and Z are handles of one set, B0 to B2 are binds in acceptance order, P is the prefetch and I the invalidate.
+Each trace below is to be run as a directed test in the top-level testbench, with the AXI return timing steered so that the events meet in the cycles given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - Variant
+     - Model
+     - Rule as first written
+     - Rule that fixes it
+   * - ``probe-when-held``
+     - messages
+     - A bind's probe may take the last free entry, and a bind held by an invalidate probes like any other.
+     - A bind held by an invalidate of its handle does not probe, and no probe takes the last free entry.
+   * - ``hold-for-any-waiter``
+     - messages
+     - A fill holds its way at install for any bind that waits for it, a probed one included.
+     - Only the fill for the bind looked up next holds its way. Other fills install unheld.
+   * - ``discard-in-compare``
+     - pipeline
+     - A marked or error fill with no waiter is discarded in any cycle.
+     - No entry is freed in a cycle in which the lookup compares.
+   * - ``start-in-compare``
+     - pipeline
+     - An install may start in any cycle in which the lookup does not address the macros.
+     - An install does not start in the lookup's compare cycle.
+   * - ``finish-in-compare``
+     - pipeline
+     - An install may finish in any cycle in which the lookup does not address the macros.
+     - An install does not finish in the lookup's compare cycle.
+   * - ``finish-ignores-mark``
+     - pipeline
+     - Whether a fill is installed is decided when its install starts.
+     - An install whose entry was marked since, with no older bind waiting, leaves the valid bit clear.
+   * - ``free-in-probe-compare``
+     - pipeline
+     - An entry may be freed in a cycle in which a bind's probe compares.
+     - No entry is freed in a cycle in which a bind's probe compares.
+
+probe-when-held
+   B0, B1 and B2 all bind X, and I of X is accepted between B1 and B2.
+   B0's probe fetches X.
+   I marks that fetch.
+   B2's probe, younger than I, finds X uncached and only the marked entry, which it may not join, so it fetches X again into the last free entry.
+   B0's lookup misses and joins the marked fetch.
+   The second fetch returns first, has no waiter and is installed unheld into way 0, and the marked fetch is installed into way 1, held for B0.
+   B1, older than I and therefore not held, is looked up and hits X in both ways (error "lookup hits two copies of one handle").
+   With two entries, either half of the fix removes this trace (a run with only the probe rule for held binds passed at 4,152,680 states, and one with only the last-entry rule passed at 2,888,053).
+   With four entries the marked fetch and a second fetch fit beside a free entry, so the rule for held binds is needed there as well.
+   That case was not run.
+
+hold-for-any-waiter
+   P of Y is accepted, then B0 of X, B1 of Y and B2 of Z.
+   P fetches Y, and B1's probe joins that fetch and is recorded as waiting for it.
+   Y is installed into way 0 and held for B1.
+   B2's probe fetches Z and waits for it.
+   B0 is looked up, misses and fetches X.
+   Z is installed into way 1 and held for B2.
+   X then returns and finds both ways held by younger binds, which read only after B0, so nothing can move (error "deadlock").
+   Two binds cannot reach this state, since one younger bind holds at most one of the two ways.
+
+discard-in-compare
+   P fetches X, then B0 and B1 of X are accepted.
+   I of X and B2 of X are accepted at the edge at which the fill of X returns, so the fill is marked and has no waiter.
+   In B0's compare cycle B0, older than I, joins the marked entry, and at the same edge the entry is discarded because it had no waiter.
+   B0 then waits for an entry that no longer exists (error "a waiting bind names a busy entry that waits for it").
+   An error fill discarded in that cycle fails in the same way.
+
+start-in-compare
+   B0 of X and P of X are accepted together, B0 joins the prefetch's fetch, and X is installed into way 0 and read by B0.
+   B1 of X is accepted, then I of Z with B2 of Y, and B2's probe fetches Y.
+   B1 samples way 0 at E2 at the edge at which B0 completes and releases way 0, and the fill of Y returns at that edge.
+   In B1's compare cycle the install of Y starts and chooses way 0, which no bind holds yet, while the compare hits way 0 and lands pair 0 from the sample.
+   From E3 B1 holds a way whose valid bit is clear and whose banks are being rewritten, and its next pair comes from Y's install (error "ownership: way rewritten while its bind reads").
+
+finish-in-compare
+   P of X is accepted, and I of X with B0 of X at the edge at which the prefetch's fetch is allocated, so the fetch counts as issued after I.
+   B1 of X follows.
+   The fill returns and its install starts at the edge at which B0 enters E1, clearing way 0's valid bit.
+   B0 samples way 0 while it is written and misses, and in its compare cycle it joins the installing entry.
+   At the same edge the install writes the tag, sets the valid bit and frees the entry without seeing the waiter, so B0 waits for nothing (error "a waiting bind names a busy entry that waits for it").
+
+finish-ignores-mark
+   P fetches X and the fill returns.
+   I of X and B0 of X are accepted at the edge at which the install of that fill starts, so the mark arrives after the decision to install.
+   The install takes a further cycle, and I, which has no older bind to wait for, takes effect while the way's valid bit is clear, so it removes nothing.
+   The install then sets the valid bit of a copy fetched before I, and B0 hits it (error "data: bind reads memory older than its invalidate").
+
+free-in-probe-compare
+   B0 of X and P of X are accepted together, then B1 of X, then I of X with B2 of X.
+   P fetches X and B0 misses and joins that fetch.
+   The fill returns with an error at the edge at which B1's probe samples the tags.
+   In the next cycle B1's probe links B1 to the entry, and at the same edge the error fill is discarded, B0 is given an empty pair, and the entry is freed.
+   B1's link then names a free entry (error "every link names a busy entry of the bind's handle"), which a later fetch of another handle may take, so that B1 could be failed by another handle's error.
+   The Specification does not yet state this stall.
+   A bypass that keeps a probe from linking to an entry freed in the same cycle would do as well.
+
+Decisions
+---------
+
+The models had to settle these points, which the documents left open or which follow from the fixes above:
+
+* Only the bind looked up next waits for a fill. A probe links its bind to an entry without waiting for it, and the link is used only to deliver an error fill.
+* An error fill is discarded when it returns. The bind waiting at its lookup gets an empty pair at once, and every other linked bind is presented as an empty pair at its own lookup.
+* A fill with no waiter that finds every way held stays in the fill buffer, except a prefetch fill, which is dropped.
+* A bind joins an unmarked entry of its handle in preference to a marked one.
+* A bind held by an invalidate when it is accepted never probes, even after the invalidate has taken effect.
+* Because no probe takes the last free entry, the in-order lookup always finds a free entry when it needs one. Both models report an error if it does not, and no run did. In the models the outcome that binds wait for an entry in acceptance order, from the row "Every miss entry busy" of the Interface document's ordering rules, never arises.
+* If a bind could wait for a free entry, it would have to look again for an entry of its handle when one frees, because a younger probe can start one meanwhile. The message model showed two copies of one handle when a bind that had waited took a new entry without looking again.
+* An invalidate marks the fetches in flight at its acceptance edge, and a fetch allocated at that edge counts as issued after it. When it takes effect it clears every valid way of its handle.
+* In the message model the scoreboard learns that a bind is complete only after its holds are released, so a removal never meets a held way.
+* The victim is any unheld way, which covers the pseudo-LRU choice, and one install runs at a time.
+* One entry is allocated a cycle, the lookup's before a probe's, and a prefetch that loses is dropped.
+
+What the models leave out
+-------------------------
+
+* Four ways, four entries and 32 sets. Bank sharing between sets, which makes an install wait for the reading bind's way in another set, is not modelled.
+* A full scoreboard (eight binds) and two held invalidates, so ``cmd_bind_ready`` and ``cmd_inv_ready`` falling, and the order between two invalidates, are unchecked.
+* Beats. A fill is one event, and beats of different IDs interleaving is not modelled.
+* The read address channel's ready, which is taken as always high.
+* The second lookup that the Specification gives a bind whose fill was installed for it. The model lets the install hand the held way straight to the bind.
+* Resets, the enable and prefetch enable bits, the error counter, the expander, image store, drain and ring.
+* Memory changed without an invalidate.
+* Livelock in the pipeline model, except in the optional ``pipeline-liveness`` run.
