@@ -289,6 +289,7 @@ package psc_ref_pkg;
     psc_memory memory;
     int floor_of[key_t];
     psc_bind_record expected[UNITS][$];
+    psc_bind_record record_of[int];
     int serial;
 
     function new(psc_memory memory);
@@ -313,6 +314,7 @@ package psc_ref_pkg;
       psc_bind_record record = new();
       psc_block block;
       record.serial = serial;
+      record_of[serial] = record;
       serial++;
       record.key = key;
       record.floor = floor(key);
@@ -371,6 +373,25 @@ package psc_ref_pkg;
       for (int v = 0; v < record.alive.size(); v++)
         record.alive[v] = 1;
       return message;
+    endfunction
+
+    // The one version that every write of a bind so far matched, or -1
+    function int version_read(int bind_serial);
+      psc_bind_record record;
+      int found;
+      if (!record_of.exists(bind_serial))
+        return -1;
+      record = record_of[bind_serial];
+      if (record.checked == 0)
+        return -1;
+      found = -1;
+      foreach (record.alive[v])
+        if (record.alive[v]) begin
+          if (found >= 0)
+            return -1;
+          found = record.floor + v;
+        end
+      return found;
     endfunction
 
     function int pending_writes();

@@ -372,6 +372,8 @@ module psc_tb;
   bit [7:0] node_address;
   realtime node_header_time;
   longint node_header_cycle;
+  longint node_request_edge;
+  int node_busy_class;
   bit expect_valid;
   bit [15:0] expect_data;
   int expect_kind;
@@ -957,6 +959,18 @@ module psc_tb;
       config_settle[r] = $realtime + 6.0 * RING_PERIOD_NS + 6.0 * period_ns;
   endtask
 
+  // 0 normal, 1 either, 2 without effect: for an access whose header arrives now.
+  // The previous access holds its request up to its data word, is surely still crossing two ring cycles later, and is
+  // done after six.
+  function automatic int node_busy_now();
+    longint since = ring_edge - node_request_edge;
+    if (since <= 2)
+      return 2;
+    if (since <= 6)
+      return 1;
+    return 0;
+  endfunction
+
   // What the node sends for the word it samples now
   task automatic node_consume(ring_word_t word);
     int reset_class;
@@ -975,12 +989,17 @@ module psc_tb;
       node_take = hop == 0;
       node_header_time = $realtime;
       node_header_cycle = cycle;
+      node_busy_class = node_take ? node_busy_now() : 0;
       node_expect_data = 1;
       expect_kind = WORD_HEADER;
       expect_data = node_take ? {4'hF, word.data[11:0]} : {hop - 4'd1, word.data[11:0]};
     end else begin
       node_expect_data = 0;
       reset_class = core_reset_class(node_write ? $realtime : node_header_time);
+      if (node_busy_class > reset_class)
+        reset_class = node_busy_class;
+      if (node_take && reset_class < 2)
+        node_request_edge = ring_edge;
       if (node_take && !node_write) begin
         expect_kind = WORD_READ;
         expect_read(node_address, reset_class);
@@ -1102,6 +1121,7 @@ module psc_tb;
     // The node samples ring_in now
     if (in_reset) begin
       node_expect_data = 0;
+      node_request_edge = -100;
       expect_valid = 0;
       expect_kind = WORD_IDLE;
       if (ring_in_word.packet >= 0 && !ring_done.exists(ring_in_word.packet))
@@ -1334,7 +1354,7 @@ module psc_tb;
   // Ring accesses
 
   function automatic int ring_post(bit write, bit [7:0] address, bit [15:0] data, bit [3:0] hop = 0,
-                                   longint not_before = 0);
+                                   longint not_before = 0, int idle_after = 6);
     ring_word_t word;
     int packet = ring_packet_serial;
     ring_packet_serial++;
@@ -1353,7 +1373,7 @@ module psc_tb;
     ring_tx.push_back(word);
     word.valid = 0;
     word.data = 16'h0000;
-    repeat (6)
+    repeat (idle_after)
       ring_tx.push_back(word);
     return packet;
   endfunction
@@ -1613,6 +1633,207 @@ module psc_tb;
     check_counters(-1, -1);
   endtask
 
+  // Count the fetches of one handle in flight
+  function automatic int fetches_in_flight(key_t key);
+    int total = 0;
+    for (int id = 0; id < 4; id++)
+      total += fetch_active[id] && fetch_key[id] == key;
+    return total;
+  endfunction
+
+  // Hold an older miss so that the in-order lookup waits
+  task automatic hold_lookup(int set, output key_t older);
+    older = new_key(set, SHAPE_SHORT);
+    axi_hold_key[older] = 1;
+    push_bind(older);
+    wait_fetch(older, 0, 200, "older miss");
+  endtask
+
+  // Bind and note the serial the reference gives it
+  task automatic bind_now(key_t key, output int serial);
+    serial = reference.serial;
+    push_bind(key);
+    wait_accepted();
+  endtask
+
+  // Release a handle's read data once two of its fetches overlap, or after 300 cycles
+  task automatic release_overlapping(key_t key, string what);
+    int waited = 0;
+    while (fetches_in_flight(key) < 2 && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    note($sformatf("%s: fetches of the handle outstanding together when its read data was released: %0d",
+                   what, fetches_in_flight(key)));
+    axi_hold_key.delete(key);
+  endtask
+
+  // List the version each bind read
+  function automatic string versions_of(int serials[$]);
+    string text = "";
+    foreach (serials[i])
+      text = {text, $sformatf(" %0d", reference.version_read(serials[i]))};
+    return text;
+  endfunction
+
+  // Case A: an older bind's copy replaced and fetched again by a younger bind across an invalidate.
+  // A negative younger_delay accepts the younger bind while the older miss still holds the lookup,
+  // any other value that many cycles after the older miss's fill has returned.
+  task automatic overlap_replaced(int set, int invalidate_gap, bit younger_bind, int younger_delay = -1, int later_binds = 2);
+    key_t handle;
+    key_t older;
+    key_t spare;
+    int older_serial;
+    int younger_serial;
+    int after_serials[$];
+    int serial;
+    int reads_before;
+    int reads_ahead;
+    string what;
+    string outcome;
+
+    what = $sformatf("case A, set %0d", set);
+    if (!younger_bind)
+      what = {what, ", no younger bind"};
+    else if (younger_delay >= 0)
+      what = {what, $sformatf(", younger bind %0d cycles after the older miss's fill", younger_delay)};
+    what = {what, $sformatf(", invalidate gap %0d", invalidate_gap)};
+
+    // Cache the handle, then three others so that it is least recently used
+    handle = new_key(set, SHAPE_FULL);
+    push_bind(handle);
+    wait_drained();
+    for (int i = 0; i < 3; i++) begin
+      push_bind(new_key(set, SHAPE_FULL));
+      wait_drained();
+    end
+
+    // Bind it while an older miss holds the lookup, and let its probe find the copy
+    hold_lookup(set ^ 16, older);
+    reads_before = fetches_of(handle);
+    bind_now(handle, older_serial);
+    clocks(20);
+
+    // Replace its copy with prefetch fills before its turn
+    for (int i = 0; i < 4; i++) begin
+      spare = new_key(set, SHAPE_SHORT);
+      push_prefetch(spare);
+      wait_fetch(spare, 0, 200, "prefetch into the handle's set");
+      wait_fetch_done(spare);
+      clocks(40);
+    end
+
+    // A younger bind of the uncached handle starts a fetch at its probe, or joins the older bind's
+    axi_hold_key[handle] = 1;
+    if (younger_bind) begin
+      if (younger_delay >= 0) begin
+        axi_hold_key.delete(older);
+        wait_fetch_done(older);
+        clocks(younger_delay);
+      end
+      bind_now(handle, younger_serial);
+      for (int i = 0; i < 60 && fetches_of(handle) == reads_before; i++)
+        @(negedge clk);
+      reads_ahead = fetches_of(handle) - reads_before;
+      outcome = reads_ahead > 0 ? "yes" : "no";
+      note($sformatf("%s: copy replaced before the older bind's turn: %s, fetches before the invalidate: %0d",
+                     what, outcome, reads_ahead));
+    end
+
+    // New memory with the invalidate, then binds that must see it
+    push_invalidate(handle, 1, invalidate_gap);
+    wait_accepted();
+    for (int i = 0; i < later_binds; i++) begin
+      bind_now(handle, serial);
+      after_serials.push_back(serial);
+    end
+    clocks(100);
+    if (!younger_bind && fetches_of(handle) != reads_before)
+      fail($sformatf("%s: the handle was fetched while its invalidate waited for an older bind that had not had its turn, so a bind held by the invalidate fetched it",
+                     what));
+
+    // Let the older miss go, and the fills of the handle overlap
+    axi_hold_key.delete(older);
+    release_overlapping(handle, what);
+    wait_drained();
+    if (!younger_bind) begin
+      outcome = fetches_of(handle) - reads_before > 1 ? "yes, it fetched at its turn" : "no, it hit";
+      note($sformatf("%s: copy replaced before the older bind's turn: %s", what, outcome));
+    end
+    outcome = younger_bind ? $sformatf(", the younger bind %0d", reference.version_read(younger_serial)) : "";
+    note($sformatf("%s: versions read by the older bind %0d%s, the binds after the invalidate%s",
+                   what, reference.version_read(older_serial), outcome, versions_of(after_serials)));
+  endtask
+
+  // Case B: bind and prefetch of an uncached handle in one cycle, then binds across an invalidate
+  task automatic overlap_same_cycle(int set, int invalidate_gap, bit hold_older);
+    key_t handle;
+    key_t older;
+    int serials[$];
+    int serial;
+    string what;
+
+    what = $sformatf("case B, set %0d, invalidate gap %0d", set, invalidate_gap);
+    if (hold_older)
+      what = {what, ", lookup held by an older miss"};
+    handle = new_key(set, SHAPE_FULL);
+    if (hold_older)
+      hold_lookup(set ^ 16, older);
+    axi_hold_key[handle] = 1;
+    serials.push_back(reference.serial);
+    push_bind(handle);
+    push_prefetch(handle);
+    wait_accepted();
+    if (last_accept_cycle[BIND] != last_accept_cycle[PREFETCH])
+      fail($sformatf("%s: bind and prefetch were not accepted in one cycle (cycles %0d and %0d)",
+                     what, last_accept_cycle[BIND], last_accept_cycle[PREFETCH]));
+
+    // The first fetch reads the old memory
+    wait_fetch(handle, 0, 100, what);
+    bind_now(handle, serial);
+    serials.push_back(serial);
+    push_invalidate(handle, 1, invalidate_gap);
+    wait_accepted();
+    for (int i = 0; i < 2; i++) begin
+      bind_now(handle, serial);
+      serials.push_back(serial);
+    end
+    clocks(40);
+    if (hold_older)
+      axi_hold_key.delete(older);
+    release_overlapping(handle, what);
+    wait_drained();
+    note($sformatf("%s: fetches of the handle %0d, versions read by the two binds before the invalidate and the two after:%s",
+                   what, fetches_of(handle), versions_of(serials)));
+  endtask
+
+  // Invalidate in every cycle around the end of an older hit bind's reading
+  task automatic invalidate_at_bind_end();
+    key_t key;
+    int waited;
+
+    key = new_key(9, SHAPE_FULL);
+    push_bind(key);
+    wait_drained();
+    for (int gap = 0; gap < 30; gap++) begin
+      push_bind(key);
+      push_invalidate(key, gap % 2, gap);
+      wait_accepted();
+      push_bind(key);
+      wait_accepted();
+      waited = 0;
+      while (reference.pending_writes() > 0 && waited < 1500) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (reference.pending_writes() > 0)
+        fatal($sformatf("invalidate accepted %0d cycles after an older hit bind of its handle: the bind accepted after it has not completed within 1500 cycles, so the invalidate never took effect",
+                        gap));
+      wait_drained();
+    end
+    note("invalidates around the end of a bind's reading done");
+  endtask
+
   task automatic test_invalidate();
     key_t pool[$];
     key_t key;
@@ -1676,6 +1897,24 @@ module psc_tb;
     push_invalidate(key, 1, 1);
     push_bind(key, 2);
     wait_drained();
+
+    invalidate_at_bind_end();
+
+    // Two fetches of one handle across an invalidate with new memory
+    set_axi_timing(100, 100, 2, 10);
+    overlap_replaced(11, 0, 1);
+    overlap_replaced(13, 3, 1);
+
+    // Fill the scoreboard with held binds, so that over three rounds one lands in every entry
+    overlap_replaced(15, 1, 0, -1, 6);
+    overlap_replaced(21, 0, 0, -1, 6);
+    overlap_replaced(25, 2, 0, -1, 6);
+    for (int delay = 0; delay < 48; delay += 4)
+      overlap_replaced(11 + 2 * (delay % 3), delay % 3, 1, delay);
+    overlap_same_cycle(17, 0, 0);
+    overlap_same_cycle(19, 2, 1);
+    overlap_same_cycle(23, 0, 1);
+    set_axi_timing(80, 80, 2, 30);
 
     // Random traffic with invalidates and memory changes
     for (int set = 0; set < 3; set++)
@@ -1957,6 +2196,24 @@ module psc_tb;
         void'(ring_post(0, 8'(r), 16'h0000));
     end
     ring_idle();
+
+    // Send a write and a read right behind writes, which the node takes without effect
+    note("accesses right behind a write");
+    ring_write(AXI_ATTR, 16'h0011);
+    ring_write(CREDIT_HIGH, 16'h1357);
+    void'(ring_post(1, CREDIT_LOW, 16'h2468, 0, 0, 0));
+    void'(ring_post(1, AXI_ATTR, 16'h0066));
+    void'(ring_post(1, CREDIT_HIGH, 16'h5555, 0, 0, 0));
+    void'(ring_post(0, CREDIT_HIGH, 16'h0000, 0, 0, 1));
+    void'(ring_post(1, CREDIT_LOW, 16'h7777));
+    ring_idle();
+
+    // Read them back at the normal gap
+    for (int r = 1; r < 4; r++)
+      ring_read(8'(r), value);
+    if (config_value[1] != 16'h0011 || config_value[2] != 16'h7777 || config_value[3] != 16'h5555)
+      fail($sformatf("bench register model after the accesses behind a write: AXI_ATTR 0x%04h, CREDIT_LOW 0x%04h, CREDIT_HIGH 0x%04h",
+                     config_value[1], config_value[2], config_value[3]));
 
     // Writes to unknown addresses and counters are ignored
     for (int i = 0; i < 12; i++) begin
@@ -2415,6 +2672,8 @@ module psc_tb;
     node_address = 0;
     node_header_time = 0;
     node_header_cycle = 0;
+    node_request_edge = -100;
+    node_busy_class = 0;
     expect_valid = 0;
     expect_data = 0;
     expect_kind = WORD_IDLE;
