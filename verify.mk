@@ -14,9 +14,9 @@ model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
-# Sign-off of the sources: lock, design, testbench and mutants
+# Sign-off of the sources: lock, design, testbench, coverage and mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
 
 # Constraints and taps on the placed layout
 signoff-early: $(FLOW_BUILD)/psc_placed.def

@@ -452,3 +452,9 @@ Chains 0 to 6 hold the ``clk`` flops and chain 7 the ring node's flops, and no c
 ASAP7's scan flop has only an inverted output, so each stage inverts, and a chain of odd length gets an inverter before its output.
 ``scan_en`` drives the clock gates' test enables and has a buffer tree of its own.
 In the ``shift`` mode both clocks run at 5 ns with ``scan_en`` held at 1.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 66c2e97, after the first whole sign-off run on the routed layout called for no RTL change.
+A later change of the RTL needs a reason from a report, a review or a failing test, and names it in its commit.

@@ -26,7 +26,7 @@ step() {
   fi
 }
 
-# Sources: lock, design, testbench and mutants
+# Sources: lock, design, testbench, coverage and mutants
 step function make signoff-function
 
 # Synthesis and layout through placement, with the flow's own checks
