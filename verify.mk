@@ -29,8 +29,8 @@ ci:
 # Whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command and the own checks
 # The command's verdict and the own checks' count are both printed, and either failing fails the target.
 signoff:
-	$(MAKE) gds views picture
+	$(MAKE) place gds views picture
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks OWN_DB=$(ECO_RESULTS)/6_final.odb OWN_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	exit $$status

@@ -16,10 +16,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# The mesh pitch of 10.8 um halves the run along the thin M5 straps to a via stack, which the static drop at the
+# tag macros in the middle of the core needs: at 21.6 um it read 3.6%.
 # The via stacks from M5 to M8 leave pads on M6 as wide as an M8 strap. Both M8 straps of a pair therefore sit in the
 # gap between two pairs of M6 straps, or the pads of one net would cut the M6 straps of the other.
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 1.0 -pitch 21.6 -offset 1.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 1.0 -pitch 10.8 -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
