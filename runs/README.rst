@@ -65,3 +65,25 @@ A record of each run that decided something stands in the file named in the last
      - 7,676
      - 56,453
      - ``r04_first_full_pass.rst``
+   * - R05
+     - bc03eb3
+     - whole sign-off
+     - +69.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 7,593
+     - 55,433
+     - ``r05_whole_signoff.rst``
+   * - R06
+     - 33c6526
+     - whole sign-off
+     - +66.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,620
+     - 56,029
+     - ``r06_whole_signoff.rst``
