@@ -24,7 +24,7 @@ Its verdict was `SIGNOFF OPEN psc (not signed off): 27 passed; open: goals`.
 | Hold buffers, share of cell area | < 10% | 3.97% (own check) | R06 | 33c6526 |
 | SLVT, share of cells | <= 25% | 2.2% (own check) | R06 | 33c6526 |
 | Utilization at the floorplan | 53% | 52.98% (own check) | R06 | 33c6526 |
-| Idle standard-cell power, share of sustained | <= 15% | 3.29% (own check, gate-level activity of the workload run) | R05 | bc03eb3 |
+| Idle standard-cell power, share of sustained | <= 15% | 3.22%, 0.927 of 28.803 mW (own check, gate-level activity of the workload run, typical corner) | R06 | 33c6526 |
 | Static IR drop per rail | <= 3% | 2.12% (sign-off) | R06 | 33c6526 |
 | Hit latency, accept to image store | <= 7 cycles | 7 cycles to the write queues (specification, Hit pipeline) | testbench | 33c6526 |
 | Throughput, `bind_cycles` x `lanes` | <= 64 (locked) | 11 x 6 = 66, open | R06 | 33c6526 |
