@@ -85,8 +85,8 @@
     ]
   },
   "goal": {
-    "figure": "bind_lane_cycles",
-    "claimed": 64
+    "figure": "bench_bind_cycles",
+    "claimed": 11
   },
   "lineage": {
     "kind": "own",

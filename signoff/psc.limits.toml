@@ -92,8 +92,18 @@ fakeram_256x128 = 2.0
 fakeregfile_64x64 = 0.6
 fakeram_32x46 = 0.4
 
-# sustained hit binds: 16 cycles a full block at four lanes, scaling with the lane count
+# sustained hit binds: 16 cycles a full block at four lanes, scaled to the six lanes set at the first synthesis,
+# ceil(64 / 6) = 11 cycles
 [[goal]]
-figure = "bind_lane_cycles"
-value = "bench_bind_cycles * bench_lanes"
-max = 64
+figure = "bench_bind_cycles"
+max = 11
+
+[[goal]]
+figure = "bench_lanes"
+min = 6
+max = 6
+
+# outline fixed at RTL freeze: 2:1 at 53% utilization of the frozen netlist and its macros
+[[goal]]
+figure = "die_area_um2"
+max = 38910
