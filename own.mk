@@ -39,6 +39,7 @@ OWN_INSERTION_PS       = 350
 OWN_HOLD_PCT           = 10
 OWN_SLVT_PCT           = 25
 OWN_IDLE_PCT           = 15
+OWN_HIT_LATENCY        = 7
 
 SIM_RUNNER ?= tools/sim.sh
 OWN_PNR     = OWN_SDC=$(OWN_SDC) OWN_RC=$(OWN_RC) timeout $(OWN_TIMEOUT) \
@@ -47,7 +48,7 @@ OWN_SIM_RUN = env SIM_THREADS=$(OWN_THREADS) SIM_TIMEOUT=$(OWN_TIMEOUT) $(SIM_RU
 
 .PHONY: own-checks own-scan-shift own-scan-shift-bad own-reset-x own-reset-x-bad own-utilization own-utilization-bad \
         own-clock-tree own-clock-tree-bad own-hold-buffers own-hold-buffers-bad own-slvt own-slvt-bad \
-        own-idle-power own-idle-power-bad own-floorplan-bad
+        own-idle-power own-idle-power-bad own-floorplan-bad own-hit-latency own-hit-latency-bad
 
 # Run a check on its bad input, and pass only if it fails there with every line of the expected messages
 # $(1) command, $(2) log, $(3) file of expected lines
@@ -99,6 +100,19 @@ own-reset-x-bad:
 	$(call own_expect_failure,python3 scripts/check_reset_x.py --simulator "$(OWN_SIM_RUN)" \
 	  --rtl $(OWN)/reset_x_bad/rtl --build $(OWN)/reset_x_bad/sim,$(OWN)/reset_x_bad/check.log,\
 	  tests/cases/reset_x/expected.txt)
+
+# Hit latency from the accepted handle to the first write at an image store macro, on the RTL workload
+own-hit-latency:
+	python3 scripts/check_hit_latency.py --simulator "$(OWN_SIM_RUN)" --limit $(OWN_HIT_LATENCY) --build $(OWN)/hit_latency
+
+own-hit-latency-bad:
+	rm -rf $(OWN)/hit_latency_bad
+	mkdir -p $(OWN)/hit_latency_bad
+	cp -r rtl $(OWN)/hit_latency_bad/rtl
+	cd $(OWN)/hit_latency_bad && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/tests/cases/hit_latency/delay_write.patch
+	$(call own_expect_failure,python3 scripts/check_hit_latency.py --simulator "$(OWN_SIM_RUN)" --limit $(OWN_HIT_LATENCY) \
+	  --rtl $(OWN)/hit_latency_bad/rtl --build $(OWN)/hit_latency_bad/sim,$(OWN)/hit_latency_bad/check.log,\
+	  tests/cases/hit_latency/expected.txt)
 
 # Core utilization
 own-utilization:
@@ -205,7 +219,7 @@ own-floorplan-bad:
 # Every own check, on the layout under test and on its bad input
 OWN_CHECKS = own-scan-shift own-scan-shift-bad own-reset-x own-reset-x-bad own-utilization own-utilization-bad \
              own-clock-tree own-clock-tree-bad own-hold-buffers own-hold-buffers-bad own-slvt own-slvt-bad \
-             own-idle-power own-idle-power-bad own-floorplan-bad
+             own-idle-power own-idle-power-bad own-floorplan-bad own-hit-latency own-hit-latency-bad
 
 own-checks:
 	@mkdir -p $(OWN)/logs
