@@ -175,9 +175,10 @@ Lanes are in block order, lane 0 first.
 Hit pipeline
 ------------
 
-A hit takes seven cycles from the edge that accepts the handle (E0) to the edge at which its first write enters an image store macro's write queue (E7), and the write reaches the macro at E8.
+A hit takes seven cycles from the edge that accepts the handle (E0) to the edge at which its first write is sampled at an image store macro's write pins (E7).
 The limit is seven.
 The plan had a spare stage, which the image store's intake register took so that ``store_ready`` comes from flops.
+The stage is made up at the queue, because a write whose queue is empty goes straight into its macro at the edge at which the queue would have taken it.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +201,7 @@ The plan had a spare stage, which the image store's intake register took so that
    * - E6
      - The image store's intake register takes the lane register
    * - E7
-     - The macros' write queues take the writes
+     - The first write of each empty queue is written into its macro, and the other writes enter their queues
 
 After pair 0 the bind reads only its own way's two banks, one pair a cycle.
 The lookup of the next bind overlaps the last pair of the current one, so back-to-back hits of full blocks leave no bubble in the expander.
@@ -347,6 +348,8 @@ It waits for the slowest unit while the other units' writes pile up in the fill 
      - 11.000
 
 The intake registers two lane cycles, so ``store_ready`` comes straight from flops, and the queue and ring check is made at the intake's front entry.
+When the front entry moves, a queue that holds nothing writes the first of its lanes straight into the macro at that edge, and takes the others into its slots behind it.
+A queue that holds writes sends its head to the macro every cycle, so the macro sees one write a cycle either way.
 ``unit_valid`` rises at the fourth edge after the edge that takes its lane cycle, E10 for the first write of a hit, and the unit takes the write at the next edge.
 The credit counters run on the free-running clock and count the writes sent.
 With a credit limit of N, a unit keeps its bus busy every cycle only if it returns each credit within N - 2 cycles.
@@ -375,7 +378,7 @@ Sizes and margins
    * - Item
      - Derivation
    * - Hit latency
-     - E0 to E7 is seven cycles against a limit of seven, with no stage spare.
+     - E0 to E7 is seven cycles to the macro's write pins against a limit of seven, with no stage spare.
    * - Throughput
      - ceil(64 / ``LANES``) cycles per bind: 16 at four lanes, with ``bind_cycles`` times ``LANES`` = 64.
    * - Tag-to-aligner cycle
@@ -400,9 +403,9 @@ Sizes and margins
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle sized from the synthesized area at 53% utilization, cells and macros over the core.
-At six lanes the netlist holds 44,800 cells, and the core comes out near 272 x 136 um.
-The flow computes the outline from the netlist on every run, so it follows the RTL.
+The outline is a 2:1 rectangle, sized at the RTL freeze from the synthesized area at 53% utilization, cells and macros over the core.
+The die is 277.668 x 140.130 um (38,909.6 um2) and the core 274.860 x 137.430 um, 1.404 um in from the east and west edges and 1.350 um from the north and south edges.
+Both are fixed in the flow's floorplan settings, so a later change of the RTL moves the utilization and leaves the outline as it is.
 
 .. code-block:: text
 

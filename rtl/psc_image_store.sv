@@ -64,9 +64,10 @@ module psc_image_store #(
   logic [LANES-1:0]    target             [8];
   logic [DEPTH-1:0]    slot_waiting       [8];
   logic [6*DEPTH-1:0]  slot_row           [8];
-  logic [5:0]          head_row           [8];
-  logic [11:0]         head_offset        [8];
-  logic [31:0]         head_value         [8];
+  logic [7:0]          macro_write;
+  logic [5:0]          write_row          [8];
+  logic [11:0]         write_offset       [8];
+  logic [31:0]         write_value        [8];
   logic [2:0]          unit               [LANES];
   logic [2:0]          rank               [LANES];
   logic [6:0]          used               [LANES];
@@ -299,16 +300,17 @@ module psc_image_store #(
       .busy         (queue_busy[column]),
       .slot_waiting (slot_waiting[column]),
       .slot_row     (slot_row[column]),
-      .head_row     (head_row[column]),
-      .head_offset  (head_offset[column]),
-      .head_value   (head_value[column])
+      .write        (macro_write[column]),
+      .write_row    (write_row[column]),
+      .write_offset (write_offset[column]),
+      .write_value  (write_value[column])
     );
 
     psc_regfile u_macro (
       .write_clk     (write_clock),
-      .write_enable  (queue_busy[column]),
-      .write_address (head_row[column]),
-      .write_data    ({20'd0, head_offset[column], head_value[column]}),
+      .write_enable  (macro_write[column]),
+      .write_address (write_row[column]),
+      .write_data    ({20'd0, write_offset[column], write_value[column]}),
       .read_clk      (read_clock),
       .read_enable   (read_enable[column]),
       .read_address  (read_address[6*column +: 6]),

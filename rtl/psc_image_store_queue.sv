@@ -16,9 +16,10 @@ module psc_image_store_queue #(
   output logic                busy,
   output logic [DEPTH-1:0]    slot_waiting,
   output logic [6*DEPTH-1:0]  slot_row,
-  output logic [5:0]          head_row,
-  output logic [11:0]         head_offset,
-  output logic [31:0]         head_value
+  output logic                write,
+  output logic [5:0]          write_row,
+  output logic [11:0]         write_offset,
+  output logic [31:0]         write_value
 );
 
   logic [11:0]      entry_offset [DEPTH];
@@ -26,6 +27,13 @@ module psc_image_store_queue #(
   logic [DEPTH-1:0] slot_valid;
   logic [DEPTH-1:0] slot_free;
   logic [2:0]       target_count;
+  logic             bypass;
+  logic [5:0]       head_row;
+  logic [11:0]      head_offset;
+  logic [31:0]      head_value;
+  logic [5:0]       bypass_row;
+  logic [11:0]      bypass_offset;
+  logic [31:0]      bypass_value;
 
   function automatic logic [2:0] wrap(input logic [3:0] slot);
     if (slot >= 4'(DEPTH))
@@ -59,6 +67,29 @@ module psc_image_store_queue #(
     end
   end
 
+  // Pass the first lane of an empty queue straight to the macro
+  // That lane is also loaded into the head slot, and the head steps past it at this edge, so the hit reaches the
+  // macro one cycle earlier than through the queue while the slots keep their places.
+  assign bypass = take && !busy && (|target);
+
+  always_comb begin
+    bypass_row = 6'd0;
+    bypass_offset = 12'd0;
+    bypass_value = 32'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (target[lane] && target_slot[3*lane +: 3] == head) begin
+        bypass_row = lane_row[6*lane +: 6];
+        bypass_offset = lane_offset[12*lane +: 12];
+        bypass_value = lane_value[32*lane +: 32];
+      end
+    end
+  end
+
+  assign write = busy || bypass;
+  assign write_row = busy ? head_row : bypass_row;
+  assign write_offset = busy ? head_offset : bypass_offset;
+  assign write_value = busy ? head_value : bypass_value;
+
   // Load each free slot from the lane placed in it
   // The load does not wait for take, because a slot outside the count holds nothing. A waiting slot is never
   // loaded, because a lane that is not taken can be placed beyond the free slots.
@@ -88,8 +119,8 @@ module psc_image_store_queue #(
       head <= 3'd0;
       count <= 3'd0;
     end else begin
-      head <= wrap({1'b0, head} + {3'd0, busy});
-      count <= count - {2'd0, busy} + (take ? target_count : 3'd0);
+      head <= wrap({1'b0, head} + {3'd0, write});
+      count <= count - {2'd0, write} + (take ? target_count : 3'd0);
     end
   end
 
