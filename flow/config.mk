@@ -39,9 +39,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Floorplan
+# The outline was fixed at the RTL freeze, where the frozen netlist filled 53% of this core. A later change of the
+# RTL moves the utilization and leaves the outline alone.
+export DIE_AREA            = 0 0 277.668 140.130
+export CORE_AREA           = 1.404 1.350 276.264 138.780
 export OUTLINE_UTILIZATION = 53
 export OUTLINE_ASPECT      = 2
-export OUTLINE_MARGIN      = 1.35
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_EXCLUDE        = u_core_reset_sync.* u_ring_reset_sync.*
