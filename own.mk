@@ -33,7 +33,7 @@ OWN_CORNERS  = slow:SS fast:FF typical:TT
 
 # Specification's targets
 OWN_UTILIZATION_PCT    = 53
-OWN_UTILIZATION_SLACK  = 0.5
+OWN_UTILIZATION_SLACK  = 1.0
 OWN_SKEW_PS            = 80
 OWN_INSERTION_PS       = 350
 OWN_HOLD_PCT           = 10

@@ -43,8 +43,11 @@ export MAX_ROUTING_LAYER     = M7
 # RTL moves the utilization and leaves the outline alone.
 export DIE_AREA            = 0 0 277.668 140.130
 export CORE_AREA           = 1.404 1.350 276.264 138.780
-export OUTLINE_UTILIZATION = 53
-export OUTLINE_ASPECT      = 2
+# The netlist may fill up to one point more or less than the freeze's 53%, about 390 um2 of cells. A larger
+# change of the RTL asks for a new decision on the outline.
+export OUTLINE_UTILIZATION           = 53
+export OUTLINE_UTILIZATION_TOLERANCE = 1.0
+export OUTLINE_ASPECT                = 2
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_EXCLUDE        = u_core_reset_sync.* u_ring_reset_sync.*

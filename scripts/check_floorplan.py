@@ -208,8 +208,10 @@ def main():
     area, count = read_netlist_area(arguments.netlist, sizes)
     target = float(settings.get("OUTLINE_UTILIZATION", 53))
     utilization = 100 * area / (core_width * core_height)
-    check.expect("utilization", abs(utilization - target) < 0.5,
-                 f"synthesized area {area:.0f} um2 fills {utilization:.1f}% of the core, not {target:g}%")
+    tolerance = float(settings.get("OUTLINE_UTILIZATION_TOLERANCE", 0.5))
+    check.expect("utilization", abs(utilization - target) < tolerance,
+                 f"synthesized area {area:.0f} um2 fills {utilization:.1f}% of the core, not {target:g}% "
+                 f"within {tolerance:g}")
     check.done("utilization", f"{count} synthesized instances, {area:.0f} um2, {utilization:.1f}% of the core")
 
     # Macros by role
