@@ -239,3 +239,27 @@ own-checks:
 	echo "Own: failed:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Reports for the run records
+# The ten worst hold endpoints at FF in each mode, by class, and the clock sinks that set the skew at SS with the
+# SRAM pins against the flops that feed them. Both read the layout under test with its extracted parasitics.
+OWN_REPORT_DB   ?= $(OWN_DB)
+OWN_REPORT_SPEF ?= $(OWN_SPEF)
+
+report-hold:
+	@mkdir -p $(OWN)/reports
+	@test -n "$(OWN_REPORT_SPEF)" || { echo "Own: report-hold needs the extracted parasitics of $(OWN_REPORT_DB)"; exit 1; }
+	for mode in func shift; do \
+	  OWN_MODE=$$mode OWN_HOLD_ENDPOINTS=10 OWN_CORNER=FF OWN_DB=$(OWN_REPORT_DB) OWN_SPEF=$(OWN_REPORT_SPEF) \
+	    OWN_LIBS="$(call own_libs,FF)" OWN_SDC=constraints/psc_$$mode.sdc $(OWN_PNR) scripts/report_hold.tcl \
+	    > $(OWN)/reports/hold_$$mode.log 2>&1 || { tail $(OWN)/reports/hold_$$mode.log; exit 1; }; \
+	  grep '^hold:' $(OWN)/reports/hold_$$mode.log; \
+	done
+
+report-clock-sinks:
+	@mkdir -p $(OWN)/reports
+	@test -n "$(OWN_REPORT_SPEF)" || { echo "Own: report-clock-sinks needs the extracted parasitics of $(OWN_REPORT_DB)"; exit 1; }
+	OWN_SINKS_LISTED=10 OWN_CORNER=SS OWN_DB=$(OWN_REPORT_DB) OWN_SPEF=$(OWN_REPORT_SPEF) OWN_LIBS="$(call own_libs,SS)" \
+	  $(OWN_PNR) scripts/report_clock_sinks.tcl > $(OWN)/reports/clock_sinks.log 2>&1 \
+	  || { tail $(OWN)/reports/clock_sinks.log; exit 1; }
+	@grep '^sinks:' $(OWN)/reports/clock_sinks.log
