@@ -29,6 +29,9 @@ step() {
 # Sources: lock, design, testbench, coverage and mutants
 step function make signoff-function
 
+# Hit latency of the RTL, and its check on the bad case
+step latency make own-hit-latency own-hit-latency-bad
+
 # Synthesis and layout through placement, with the flow's own checks
 step place make place
 step floorplan make check-floorplan
