@@ -99,7 +99,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_GATE_MASTER      = ICGx1_ASAP7_75t_L
 export CLOCK_TRUNK_LAYERS     = M5-M6
 export CLOCK_LEAF_BUFFER      = BUFx6f_ASAP7_75t_L
-export SRAM_CLOCK_EARLY_SCOPE = u_image_store
 
 # The tree takes half of the 80 ps skew budget, leaving the rest to the SRAM pins and to routing. A slew of 60 ps
 # at the slow corner keeps the typical corner well under its limit of 60 ps.

@@ -78,16 +78,6 @@ foreach entry $::sram_clock_pins {
     error "Clock: no register tree below $net_name for $inst_name/$pin_name"
   }
   set feed [[$best findITerm A] getNet]
-
-  # Take the image store's write clocks one buffer higher up
-  # Their queue flops launch straight into the macros' write pins, and from the leaf level the pins came 12 to 26 ps
-  # after those flops at SS, the latest sinks of the tree.
-  if {[string match "$::env(SRAM_CLOCK_EARLY_SCOPE).*" $inst_name]} {
-    set upper [driver $feed]
-    if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
-      set feed [[$upper findITerm A] getNet]
-    }
-  }
   $iterm connect $feed
 
   # Place the buffer just outside the halo, on the side of the pin
