@@ -2,7 +2,7 @@ Design review
 =============
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
-DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, and P-n from the project's own work.
+DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, and P-n from the project's own work.
 A test named here is a run of the top-level testbench (``+test=NAME``), a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
@@ -225,3 +225,18 @@ The status column says what was run.
      - serious
      - No entry is freed at an edge at which a bind's probe compares tags.
      - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs
+   * - L-1
+     - The hit latency was counted to the image store's write queues. The first write of a hit into an idle block was sampled at a macro's write pins at E8, eight cycles after the accepting edge, against a limit of seven.
+     - serious
+     - A queue that holds nothing passes the first lane of a moving front entry straight to its macro at E7, while the lane still takes the head slot and the head steps past it. This changed the RTL after the freeze.
+     - own check of the hit latency (7 cycles into an idle block, 8 on its bad case, run in CI); all testbench runs; run R07, where the path into the macros' write pins closed at SS with +45.8 ps
+   * - L-4
+     - The hold slack at FF was 8.6 ps, and flat timing at the engine top is a few ps worse than the block alone.
+     - minor
+     - None in the layout. The ten worst hold endpoints at FF are scan shift paths between neighbouring flops, and the interface paths keep more than 12 ps. The integration notes give the margin that the top can count on.
+     - report of hold endpoints by class, run R07
+   * - L-5
+     - The clock skew at SS was 72.0 ps of the 80 ps budget with the SRAM clock pins named as the latest sinks, where the plan let them lead the flops that feed them.
+     - minor
+     - Kept at the leaf level. On R06 the skew ran from a lookup data bank's pin to image store queue flops, and on R07 from a fill buffer's pin to an image store macro's write clock. Hung one buffer higher in trial R08, the image store's pins led their flops, but the skew rose to 88.0 ps, their input hold cells from 96 to 182 and the setup slack at SS fell from 39.1 to 10.9 ps.
+     - report of clock sinks, runs R07 and R08
