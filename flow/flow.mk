@@ -222,28 +222,61 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 gds: $(ECO_RESULTS)/6_final.gds
 
 # Hand-off views
-# Each corner's timing view is written in a session of its own, from constraints without driving cells.
+# Each corner's timing view is written in a session of its own, from constraints without driving cells. The kit has
+# one set of extraction rules, so one SPEF serves every corner. Each session removes its old output first and tests
+# for the new one, because the stock run target returns the status of its log pipe, not the router's.
 VIEWS        = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow typical fast
+VIEW_FILES   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psc_$(corner).lib) $(VIEWS)/psc.lef $(VIEWS)/psc.gds \
+               $(VIEWS)/psc.v $(VIEWS)/psc.spef $(VIEWS)/psc.sdc $(VIEWS)/psc_shift.sdc
 
-$(ECO_RESULTS)/6_views.sdc: $(ECO_RESULTS)/6_final.odb
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $@
-
-$(VIEWS)/psc_%.lib: $(ECO_RESULTS)/6_views.sdc flow/views.tcl flow/measure.tcl
-	@mkdir -p $(VIEWS)
-	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
-	  VIEWS_DIR=$(abspath $(VIEWS)) VIEW_ABSTRACT=$(if $(filter slow,$*),1,0)
+$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc: $(ECO_RESULTS)/6_final.odb
 	@test -f $@
 
-$(VIEWS)/psc.lef: $(VIEWS)/psc_slow.lib
+$(ECO_RESULTS)/6_views.sdc: $(ECO_RESULTS)/6_final.sdc
+	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/psc.%: $(ECO_RESULTS)/6_final.%
+$(VIEWS)/psc_%.lib: $(ECO_RESULTS)/6_views.sdc $(ECO_RESULTS)/6_final.spef flow/views.tcl flow/measure.tcl
+	@mkdir -p $(VIEWS)
+	@rm -f $@
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+	  VIEWS_DIR=$(abspath $(VIEWS))
+	@test -f $@
+
+$(VIEWS)/psc.lef: $(ECO_RESULTS)/6_views.sdc flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	@rm -f $@
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=views_abstract CORNERS=slow \
+	  VIEW_LEF=$(abspath $@)
+	@test -f $@
+
+$(VIEWS)/psc.gds: $(ECO_RESULTS)/6_final.gds
+$(VIEWS)/psc.v: $(ECO_RESULTS)/6_final.v
+$(VIEWS)/psc.spef: $(ECO_RESULTS)/6_final.spef
+$(VIEWS)/psc.gds $(VIEWS)/psc.v $(VIEWS)/psc.spef:
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psc_$(corner).lib) $(VIEWS)/psc.lef $(VIEWS)/psc.gds \
-       $(VIEWS)/psc.v $(VIEWS)/psc.spef $(VIEWS)/psc.sdc
-	@ls -l $(VIEWS)
+# Constraints of each mode on the final layout
+# The mode's file is read as sign-off reads it, with every corner loaded, so that each port budget takes the register
+# nearest the mean clock arrival at all three.
+# $(1) mode, $(2) constraints
+define view_sdc
+	@mkdir -p $(VIEWS)
+	@rm -f $@
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/mode_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$(1) \
+	  CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$(1) VIEW_MODE_SDC=$(abspath $(2)) VIEW_SDC=$(abspath $@)
+	@test -f $@
+endef
+
+$(VIEWS)/psc.sdc: constraints/psc_func.sdc $(ECO_RESULTS)/6_final.spef flow/mode_sdc.tcl
+	$(call view_sdc,func,$<)
+
+$(VIEWS)/psc_shift.sdc: constraints/psc_shift.sdc $(ECO_RESULTS)/6_final.spef flow/mode_sdc.tcl
+	$(call view_sdc,shift,$<)
+
+views: $(VIEW_FILES)
+	@for view in $(VIEW_FILES); do printf 'Views: %-40s %12d bytes\n' $$view $$(stat -c %s $$view); done
 
 # Layout picture of the final DEF
 PICTURE      = $(FLOW_BUILD)/psc_layout.png

@@ -17,8 +17,3 @@ measure_clock_slew clk "view $corner"
 set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -scene $corner $::env(VIEWS_DIR)/psc_$corner.lib
-
-# Write the abstract once
-if {$::env(VIEW_ABSTRACT)} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/psc.lef
-}
