@@ -6,3 +6,4 @@ include tools/tools.mk
 include flow/flow.mk
 include verify.mk
 include own.mk
+include views.mk

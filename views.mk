@@ -1,0 +1,39 @@
+# Checks and figures of the hand-off views
+
+VIEWS_OWN     = build/views
+VIEWS_DB      = $(ECO_RESULTS)/6_final.odb
+VIEWS_SPEF    = $(ECO_RESULTS)/6_final.spef
+VIEWS_SDC     = $(ECO_RESULTS)/6_views.sdc
+VIEWS_CORNERS = slow:SS typical:TT fast:FF
+
+.PHONY: views-check views-check-bad
+
+# Timing model against the flat layout
+# The bound is under a third of the 10 ps hold uncertainty, which has to cover model error at the top, and above the
+# 1 to 2 ps by which the model's lookup between load points, or its choice between near-equal paths, may differ from
+# the flat timing. The reset inputs are left out, because their only bound is set_max_delay, which the model writes
+# as a setup arc.
+VIEWS_CHECK_BOUND_PS  = 3
+VIEWS_CHECK_LEAVE_OUT = ring_rst_n
+VIEWS_CHECK_BAD_PIN   = cmd_bind_valid
+
+# $(1) corner, $(2) Liberty view, $(3) libraries, $(4) folder
+views_check = python3 scripts/check_views.py --corner $(1) --liberty $(2) --libs "$(3)" --work $(4) \
+  --db $(VIEWS_DB) --spef $(VIEWS_SPEF) --sdc $(VIEWS_SDC) --router "$(OWN_PNR)" \
+  --bound-ps $(VIEWS_CHECK_BOUND_PS) --leave-out $(VIEWS_CHECK_LEAVE_OUT) --report $(4)/report.txt
+
+views-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psc_$(corner).lib) $(VIEWS_SDC) $(VIEWS_SPEF)
+	@status=0; for corner in $(VIEWS_CORNERS); do \
+	  name=$${corner%%:*}; \
+	  $(call views_check,$$name,$(VIEWS)/psc_$$name.lib,$(call own_libs,$${corner##*:}),$(VIEWS_OWN)/check/$$name) \
+	    || status=1; \
+	done; \
+	grep -h 'largest difference' $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OWN)/check/$(corner)/report.txt); \
+	exit $$status
+
+views-check-bad: $(VIEWS)/psc_slow.lib $(VIEWS_SDC) $(VIEWS_SPEF)
+	@mkdir -p $(VIEWS_OWN)/check_bad
+	python3 tests/cases/views_check/make_bad_case.py --liberty $(VIEWS)/psc_slow.lib \
+	  --out $(VIEWS_OWN)/check_bad/psc_slow.lib --pin $(VIEWS_CHECK_BAD_PIN) --shift-ps 20
+	$(call own_expect_failure,$(call views_check,slow,$(VIEWS_OWN)/check_bad/psc_slow.lib,$(call own_libs,SS),\
+	  $(VIEWS_OWN)/check_bad/slow),$(VIEWS_OWN)/check_bad/check.log,tests/cases/views_check/expected.txt)
