@@ -6,7 +6,7 @@ VIEWS_SPEF    = $(ECO_RESULTS)/6_final.spef
 VIEWS_SDC     = $(ECO_RESULTS)/6_views.sdc
 VIEWS_CORNERS = slow:SS typical:TT fast:FF
 
-.PHONY: views-check views-check-bad
+.PHONY: views-check views-check-bad insertion
 
 # Timing model against the flat layout
 # The bound is under a third of the 10 ps hold uncertainty, which has to cover model error at the top, and above the
@@ -37,3 +37,23 @@ views-check-bad: $(VIEWS)/psc_slow.lib $(VIEWS_SDC) $(VIEWS_SPEF)
 	  --out $(VIEWS_OWN)/check_bad/psc_slow.lib --pin $(VIEWS_CHECK_BAD_PIN) --shift-ps 20
 	$(call own_expect_failure,$(call views_check,slow,$(VIEWS_OWN)/check_bad/psc_slow.lib,$(call own_libs,SS),\
 	  $(VIEWS_OWN)/check_bad/slow),$(VIEWS_OWN)/check_bad/check.log,tests/cases/views_check/expected.txt)
+
+# Clock insertion delay at each corner
+INSERTION_REPORT = $(VIEWS_OWN)/insertion.txt
+
+insertion: $(VIEWS_DB) $(VIEWS_SDC) $(VIEWS_SPEF)
+	@mkdir -p $(VIEWS_OWN)/insertion
+	@status=0; for corner in $(VIEWS_CORNERS); do \
+	  name=$${corner%%:*}; \
+	  INSERTION_CORNER=$$name INSERTION_LIBS="$(call own_libs,$${corner##*:})" INSERTION_DB=$(VIEWS_DB) \
+	    INSERTION_SPEF=$(VIEWS_SPEF) INSERTION_SDC=$(VIEWS_SDC) INSERTION_SRAM_PINS=32 \
+	    $(OWN_PNR) scripts/report_insertion.tcl > $(VIEWS_OWN)/insertion/$$name.log 2>&1 || status=1; \
+	  grep '^insertion: ' $(VIEWS_OWN)/insertion/$$name.log; \
+	done; exit $$status
+	@echo "Rising clock arrival at each sink from the port, without derates or a driving cell, on $(VIEWS_DB)" \
+	  > $(INSERTION_REPORT)
+	@grep -h '^insertion: [a-z_]* [a-z]* [a-zA-Z]*: ' \
+	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OWN)/insertion/$(corner).log) >> $(INSERTION_REPORT)
+	@test $$(grep -c '^insertion: ' $(INSERTION_REPORT)) -eq 12 \
+	  || { echo "insertion: FAIL $(INSERTION_REPORT) holds no line for every clock, corner and class"; exit 1; }
+	@echo "insertion: report in $(INSERTION_REPORT)"
