@@ -6,7 +6,7 @@ VIEWS_SPEF    = $(ECO_RESULTS)/6_final.spef
 VIEWS_SDC     = $(ECO_RESULTS)/6_views.sdc
 VIEWS_CORNERS = slow:SS typical:TT fast:FF
 
-.PHONY: views-check views-check-bad insertion
+.PHONY: views-check views-check-bad insertion power
 
 # Timing model against the flat layout
 # The bound is under a third of the 10 ps hold uncertainty, which has to cover model error at the top, and above the
@@ -57,3 +57,14 @@ insertion: $(VIEWS_DB) $(VIEWS_SDC) $(VIEWS_SPEF)
 	@test $$(grep -c '^insertion: ' $(INSERTION_REPORT)) -eq 12 \
 	  || { echo "insertion: FAIL $(INSERTION_REPORT) holds no line for every clock, corner and class"; exit 1; }
 	@echo "insertion: report in $(INSERTION_REPORT)"
+
+# Idle and sustained power of the final layout
+POWER_REPORT = $(VIEWS_OWN)/power.txt
+
+power: $(VIEWS_DB) $(VIEWS_SPEF)
+	@mkdir -p $(VIEWS_OWN)
+	@status=0; $(MAKE) --no-print-directory own-idle-power OWN_DB=$(VIEWS_DB) OWN_SPEF=$(VIEWS_SPEF) \
+	  > $(VIEWS_OWN)/power.log 2>&1 || status=1; \
+	grep -E '^(FIGURE|BENCH|idle power:)' $(VIEWS_OWN)/power.log; \
+	python3 scripts/report_power.py --log $(VIEWS_OWN)/power.log --out $(POWER_REPORT) || status=1; \
+	exit $$status
