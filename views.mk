@@ -68,3 +68,6 @@ power: $(VIEWS_DB) $(VIEWS_SPEF)
 	grep -E '^(FIGURE|BENCH|idle power:)' $(VIEWS_OWN)/power.log; \
 	python3 scripts/report_power.py --log $(VIEWS_OWN)/power.log --out $(POWER_REPORT) || status=1; \
 	exit $$status
+
+# Run the view checks and the insertion report with the own checks of a whole sign-off
+OWN_CHECKS += views-check views-check-bad insertion
