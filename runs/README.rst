@@ -5,6 +5,8 @@ Each row is one run of the flow or of sign-off that decided something.
 Setup is the worst slack at SS, hold the worst at SS and FF, both in ps.
 Area is the standard-cell area in um2, without the macros.
 A record of each run that decided something stands in the file named in the last column.
+Overflow is the global router's final count of tracks over capacity, with no gcell edge short of tracks in any row that gives a figure.
+The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tracks over capacity was 102.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +89,25 @@ A record of each run that decided something stands in the file named in the last
      - 7,620
      - 56,029
      - ``r06_whole_signoff.rst``
+   * - R07
+     - 10c36b7
+     - whole sign-off
+     - +49.9
+     - 0
+     - +8.7
+     - 221
+     - 0
+     - 7,879
+     - 57,891
+     - ``r07_hit_latency_signoff.rst``
+   * - R08
+     - 4dec056
+     - final report, trial
+     - +10.9 (flow)
+     - 0
+     - +9.0 (flow)
+     - 
+     - 
+     - 7,926
+     - 58,143
+     - ``r08_sram_clock_trial.rst``
