@@ -289,6 +289,9 @@ module psc_tb;
   bit fetch_error[4];
   bit axi_hold_all;
   bit axi_hold_key[key_t];
+  longint axi_last_edge[key_t];
+  longint ar_cycle[key_t];
+  longint fill_cycle[key_t];
   int arready_percent;
   int rvalid_percent;
   int latency_min;
@@ -626,6 +629,7 @@ module psc_tb;
     if (!ar_count.exists(key))
       ar_count[key] = 0;
     ar_count[key]++;
+    ar_cycle[key] = cycle;
 
     // A prefetch never takes the last free miss entry
     prefetch_held = 0;
@@ -654,6 +658,7 @@ module psc_tb;
         fetch_next_beat[r_id]++;
         if (fetch_next_beat[r_id] == 16) begin
           fetch_active[r_id] = 0;
+          fill_cycle[fetch_key[r_id]] = cycle;
           if (trace)
             note($sformatf("AXI read id %0d key 0x%010h complete%s", r_id, fetch_key[r_id], fetch_error[r_id] ? " with an error" : ""));
           if (fetch_error[r_id]) begin
@@ -665,6 +670,13 @@ module psc_tb;
       r_presenting = 0;
     end
   endtask
+
+  // A last beat with a set edge is driven so that the design takes it exactly at that edge
+  function automatic bit last_beat_held(int id);
+    if (fetch_next_beat[id] != 15 || !axi_last_edge.exists(fetch_key[id]))
+      return 0;
+    return cycle + 1 < axi_last_edge[fetch_key[id]];
+  endfunction
 
   task automatic drive_axi();
     int eligible[$];
@@ -683,7 +695,8 @@ module psc_tb;
 
     if (!r_presenting) begin
       for (int i = 0; i < 4; i++)
-        if (fetch_active[i] && cycle >= fetch_release[i] && !axi_hold_all && !axi_hold_key.exists(fetch_key[i]))
+        if (fetch_active[i] && cycle >= fetch_release[i] && !axi_hold_all && !axi_hold_key.exists(fetch_key[i]) &&
+            !last_beat_held(i))
           eligible.push_back(i);
       if (eligible.size() > 0 && axi_rng.chance(rvalid_percent)) begin
         id = eligible[axi_rng.below(eligible.size())];
@@ -1273,6 +1286,58 @@ module psc_tb;
     end
   endtask
 
+  // Requests at planned edges against a held last beat
+
+  localparam longint EDGE_NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int PLAN_GAP = 24;
+
+  // Beats taken of a handle's outstanding fetch, or -1 when none is outstanding
+  function automatic int beats_taken(key_t key);
+    for (int id = 0; id < 4; id++)
+      if (fetch_active[id] && fetch_key[id] == key)
+        return fetch_next_beat[id];
+    return -1;
+  endfunction
+
+  // Edge at which a request pushed now with this gap is accepted, while its ready stays high
+  function automatic longint accept_edge(int gap);
+    return cycle + 2 + longint'(gap);
+  endfunction
+
+  task automatic wait_edge(longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  function automatic void check_accept(int channel, longint planned, string what);
+    if (last_accept_cycle[channel] != planned)
+      fail($sformatf("%s: %s accepted at cycle %0d, planned for %0d", what, channel_name(channel),
+                     last_accept_cycle[channel], planned));
+  endfunction
+
+  // Fetch a handle and let every beat but the last through
+  task automatic fetch_to_last_beat(key_t key, int channel, string what);
+    int reads_before = fetches_of(key);
+    int waited = 0;
+    axi_last_edge[key] = EDGE_NEVER;
+    push_request(channel, key);
+    wait_fetch(key, reads_before, 200, what);
+    while (beats_taken(key) != 15 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (beats_taken(key) != 15)
+      fail($sformatf("%s: the fetch did not reach its last beat", what));
+  endtask
+
+  // Wait for the planned last beat and check that the design took it at that edge
+  task automatic check_last_beat(key_t key, longint target, string what);
+    wait_edge(target);
+    if (!fill_cycle.exists(key) || fill_cycle[key] != target)
+      fail($sformatf("%s: last beat taken at cycle %0d, planned for %0d", what,
+                     fill_cycle.exists(key) ? fill_cycle[key] : -1, target));
+  endtask
+
   task automatic set_axi_timing(int arready, int rvalid, int low, int high, bit interleave = 1);
     arready_percent = arready;
     rvalid_percent = rvalid;
@@ -1575,6 +1640,108 @@ module psc_tb;
     $display("FIGURE lanes %0d", LANES);
   endtask
 
+  // Edges from a bind's acceptance to a last beat that frees its fill's entry at the edge at which the bind joins that
+  // entry: at the lookup of a bind that goes straight to it, and at the acceptance probe of a bind queued behind another
+  localparam int LOOKUP_JOIN_BEAT = 2;
+  localparam int PROBE_JOIN_BEAT = 3;
+
+  // Edges from a last beat to an install's last bank write, with no lookup in the way
+  localparam int INSTALL_WRITE_EDGES = 20;
+
+  // Error fill that leaves its entry at the edge at which the next bind joins it at the lookup
+  // One edge earlier the bind finds no entry and fetches again, so the fetch count marks the case.
+  task automatic error_fill_at_lookup();
+    longint accepted;
+    int expected;
+    string what;
+    for (int offset = LOOKUP_JOIN_BEAT - 3; offset <= LOOKUP_JOIN_BEAT + 2; offset++) begin
+      key_t key = new_key(12, SHAPE_FULL, 1);
+      what = $sformatf("error fill %0d edges after the bind", offset);
+      fetch_to_last_beat(key, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted + offset;
+      push_bind(key, PLAN_GAP);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_last_beat(key, accepted + offset, what);
+      wait_drained();
+      axi_last_edge.delete(key);
+      expected = offset < LOOKUP_JOIN_BEAT ? 2 : 1;
+      if (fetches_of(key) != expected)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected %0d", what, fetches_of(key), expected));
+      else if (offset == LOOKUP_JOIN_BEAT)
+        note($sformatf("%s: the entry retired as the bind joined it, one AXI read", what));
+    end
+  endtask
+
+  // Error fill that leaves its entry at the edge at which a younger bind's probe links to it, then an invalidate and a
+  // bind of the handle in one cycle
+  // The linked bind must take the error then and there: one edge earlier its probe fetches again.
+  task automatic error_fill_at_probe();
+    longint accepted;
+    int expected;
+    string what;
+    for (int offset = PROBE_JOIN_BEAT - 2; offset <= PROBE_JOIN_BEAT + 2; offset++) begin
+      key_t key = new_key(13, SHAPE_FULL, 1);
+      what = $sformatf("error fill %0d edges after a probing bind", offset);
+      fetch_to_last_beat(key, BIND, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted + offset;
+      push_bind(key, PLAN_GAP);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_last_beat(key, accepted + offset, what);
+      push_invalidate(key, 0);
+      push_bind(key);
+      wait_drained();
+      axi_last_edge.delete(key);
+      expected = offset < PROBE_JOIN_BEAT ? 3 : 2;
+      if (fetches_of(key) != expected)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected %0d", what, fetches_of(key), expected));
+      else if (offset == PROBE_JOIN_BEAT)
+        note($sformatf("%s: the entry retired as the probe linked to it, no AXI read for the linked bind", what));
+    end
+  endtask
+
+  // Install whose tag write lands at the edge at which a bind joins its entry, then a second bind of the handle
+  // The tag write waits while the lookup reads the tags, so a bind that enters the lookup at the last bank write
+  // compares while the tag is written, misses and hits on its second lookup. One edge later it hits at once.
+  task automatic install_finish_at_lookup();
+    longint accepted;
+    longint hits_before;
+    longint misses_before;
+    longint hits;
+    longint misses;
+    int expected;
+    string what;
+    for (int lag = INSTALL_WRITE_EDGES - 3; lag <= INSTALL_WRITE_EDGES + 1; lag++) begin
+      key_t key = new_key(14, SHAPE_FULL);
+      what = $sformatf("bind %0d edges after the last beat of a prefetch", lag);
+      read_counter(HITS, hits_before);
+      read_counter(MISSES, misses_before);
+      fetch_to_last_beat(key, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted - lag;
+      push_bind(key, PLAN_GAP);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_last_beat(key, accepted - lag, what);
+      push_bind(key);
+      wait_drained();
+      axi_last_edge.delete(key);
+      read_counter(HITS, hits);
+      read_counter(MISSES, misses);
+      expected = lag < INSTALL_WRITE_EDGES ? 1 : 0;
+      if (fetches_of(key) != 1)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected 1", what, fetches_of(key)));
+      if (misses - misses_before != expected || hits - hits_before != 2 - expected)
+        fail($sformatf("%s: counted %0d hits and %0d misses, expected %0d and %0d", what, hits - hits_before,
+                       misses - misses_before, 2 - expected, expected));
+      else if (lag == INSTALL_WRITE_EDGES - 1)
+        note($sformatf("%s: the tag write met the bind's join, counted as a miss", what));
+    end
+  endtask
+
   task automatic test_miss();
     key_t pool[$];
     key_t quiet[$];
@@ -1629,6 +1796,13 @@ module psc_tb;
     wait_drained();
     if (fetches_of(probe) != reads_before)
       fail("bind of a prefetched handle fetched it again");
+
+    // Entries that leave at the edge at which a bind joins them
+    note("fills that end at the edge of a bind's join");
+    set_axi_timing(100, 100, 2, 4);
+    error_fill_at_lookup();
+    error_fill_at_probe();
+    install_finish_at_lookup();
 
     check_counters(-1, -1);
   endtask
@@ -2351,6 +2525,7 @@ module psc_tb;
         push_bind(order[i], rng.chance(70) ? 0 : rng.range(1, 20));
       wait_drained();
     end
+
     check_counters(-1, -1);
   endtask
 
