@@ -2008,6 +2008,127 @@ module psc_tb;
     note("invalidates around the end of a bind's reading done");
   endtask
 
+  // Marked fill that leaves its entry at the edge at which an older bind joins it, stepped across the fill's arrival
+  // An invalidate one edge behind the bind marks the fetch as the bind compares, so the entry leaves at the join, by a
+  // discard or by a stopped install. The bind then looks up again, and its fetch goes out three edges later than a
+  // plain miss's would. A fill two edges later sees the bind's link and is installed for it.
+  task automatic marked_fill_at_lookup();
+    key_t plain;
+    longint accepted;
+    int miss_delay;
+    int offsets[5] = '{-2, 0, 1, 2, 3};
+    int expected_delay[5] = '{3, 3, 3, 4, 0};
+    string what;
+
+    // Time a plain miss
+    plain = new_key(27, SHAPE_FULL);
+    accepted = accept_edge(2);
+    push_bind(plain, 2);
+    wait_drained();
+    check_accept(BIND, accepted, "plain miss");
+    miss_delay = int'(ar_cycle[plain] - accepted);
+    note($sformatf("plain miss: AXI read %0d cycles after the bind", miss_delay));
+
+    foreach (offsets[i]) begin
+      key_t key = new_key(27, SHAPE_FULL);
+      what = $sformatf("marked fill %0d edges after the bind", offsets[i]);
+      fetch_to_last_beat(key, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted + offsets[i];
+      push_bind(key, PLAN_GAP);
+      push_invalidate(key, 1, PLAN_GAP + 1);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_accept(INVALIDATE, accepted + 1, what);
+      check_last_beat(key, accepted + offsets[i], what);
+      wait_drained();
+      axi_last_edge.delete(key);
+      if (expected_delay[i] == 0) begin
+        if (fetches_of(key) != 1)
+          fail($sformatf("%s: %0d AXI reads of the handle, expected the marked fill installed for the older bind",
+                         what, fetches_of(key)));
+      end else if (fetches_of(key) != 2)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected 2", what, fetches_of(key)));
+      else if (ar_cycle[key] - accepted != longint'(miss_delay + expected_delay[i]))
+        fail($sformatf("%s: second AXI read %0d cycles after the bind, expected %0d", what, ar_cycle[key] - accepted,
+                       miss_delay + expected_delay[i]));
+      else if (expected_delay[i] == 3)
+        note($sformatf("%s: the entry left as the bind joined it, AXI read again %0d cycles after the bind", what,
+                       ar_cycle[key] - accepted));
+    end
+  endtask
+
+  // Fill four fresh handles into a set and check that they stay
+  task automatic fill_set(int set, ref key_t ways[$]);
+    int reads_before[4];
+    ways.delete();
+    for (int i = 0; i < 4; i++)
+      ways.push_back(new_key(set, SHAPE_SHORT));
+    warm(ways);
+    foreach (ways[i])
+      reads_before[i] = fetches_of(ways[i]);
+    warm(ways);
+    foreach (ways[i])
+      if (fetches_of(ways[i]) != reads_before[i])
+        fail($sformatf("set %0d does not hold four fresh handles", set));
+  endtask
+
+  // Count the handles of a set that must be fetched again
+  task automatic count_evicted(key_t ways[$], output int evicted);
+    int reads_before[4];
+    foreach (ways[i])
+      reads_before[i] = fetches_of(ways[i]);
+    warm(ways);
+    evicted = 0;
+    foreach (ways[i])
+      evicted += fetches_of(ways[i]) != reads_before[i];
+  endtask
+
+  // Invalidate stepped one edge at a time across the install of a prefetch fill into a full set, then a bind
+  // An install takes its victim at its first edge, so from there on a handle of the set is lost, whether the mark
+  // stops the install or the invalidate removes the finished copy. The bind must miss and read the new memory.
+  localparam int INSTALL_START_EDGES = 3;
+  localparam int INSTALL_TAG_EDGES = 21;
+
+  task automatic invalidate_during_install();
+    key_t ways[$];
+    longint accepted;
+    int evicted;
+    bit begun;
+    int stopped;
+    string what;
+    stopped = 0;
+    for (int lag = INSTALL_START_EDGES - 3; lag <= INSTALL_TAG_EDGES + 1; lag++) begin
+      key_t key;
+      int set = 28 + lag % 4;
+      what = $sformatf("invalidate %0d edges after the last beat", lag);
+      fill_set(set, ways);
+      key = new_key(set, SHAPE_FULL);
+      fetch_to_last_beat(key, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted - lag;
+      push_invalidate(key, 1, PLAN_GAP);
+      wait_accepted();
+      check_accept(INVALIDATE, accepted, what);
+      check_last_beat(key, accepted - lag, what);
+      wait_drained();
+      axi_last_edge.delete(key);
+
+      // The mark lands one edge after the acceptance
+      count_evicted(ways, evicted);
+      begun = lag + 1 >= INSTALL_START_EDGES;
+      if ((evicted > 0) != begun)
+        fail($sformatf("%s: %0d handles of the full set lost, expected %s", what, evicted, begun ? "some" : "none"));
+      stopped += begun && lag + 1 < INSTALL_TAG_EDGES;
+
+      push_bind(key);
+      wait_drained();
+      if (fetches_of(key) != 2)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected 2", what, fetches_of(key)));
+    end
+    note($sformatf("marks landed at each of the %0d edges from an install's first to its tag write", stopped));
+  endtask
+
   task automatic test_invalidate();
     key_t pool[$];
     key_t key;
@@ -2088,6 +2209,12 @@ module psc_tb;
     overlap_same_cycle(17, 0, 0);
     overlap_same_cycle(19, 2, 1);
     overlap_same_cycle(23, 0, 1);
+
+    // Marks that meet a bind's join and an install in progress
+    note("marked fills at the edge of a bind's join, and marks during an install");
+    set_axi_timing(100, 100, 2, 4);
+    marked_fill_at_lookup();
+    invalidate_during_install();
     set_axi_timing(80, 80, 2, 30);
 
     // Random traffic with invalidates and memory changes
