@@ -2656,6 +2656,43 @@ module psc_tb;
     check_counters(-1, -1);
   endtask
 
+  // Fill whose install is ready to start in the compare cycle of a bind that hits the way it would replace
+  // Four handles bound one by one into an empty set leave the first one the pseudo-LRU victim. The install waits out
+  // the compare and the hit's update, and the hit then holds the way, so from a last beat at the bind's acceptance on
+  // the bind hits. One edge earlier the install starts first, takes the way, and the bind fetches its handle again.
+  task automatic install_start_at_lookup();
+    key_t ways[$];
+    key_t fill;
+    longint accepted;
+    int expected;
+    string what;
+    for (int offset = -2; offset <= 1; offset++) begin
+      int set = 2 * (offset + 2);
+      what = $sformatf("fill %0d edges after a hit bind", offset);
+      ways.delete();
+      for (int i = 0; i < 4; i++) begin
+        ways.push_back(new_key(set, SHAPE_SHORT));
+        push_bind(ways[i]);
+        wait_drained();
+      end
+      fill = new_key(set, SHAPE_SHORT);
+      fetch_to_last_beat(fill, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[fill] = accepted + offset;
+      push_bind(ways[0], PLAN_GAP);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_last_beat(fill, accepted + offset, what);
+      wait_drained();
+      axi_last_edge.delete(fill);
+      expected = offset < 0 ? 2 : 1;
+      if (fetches_of(ways[0]) != expected)
+        fail($sformatf("%s: %0d AXI reads of the bind's handle, expected %0d", what, fetches_of(ways[0]), expected));
+      else if (offset == 0)
+        note($sformatf("%s: the install was ready in the bind's compare cycle and left its way alone", what));
+    end
+  endtask
+
   task automatic test_deadlock();
     key_t quad[$];
     key_t set_keys[$];
@@ -2664,6 +2701,11 @@ module psc_tb;
     int set;
     int fetched;
     longint writes_before;
+
+    // Install ready as a bind compares, into sets that nothing else has used
+    note("install ready in the compare cycle of a hit");
+    set_axi_timing(100, 100, 2, 4);
+    install_start_at_lookup();
 
     set_axi_timing(100, 90, 2, 15);
 
