@@ -2693,6 +2693,45 @@ module psc_tb;
     end
   endtask
 
+  // Bind that joins a fill while it is installed, with a second fill of the set queued behind that install
+  // Four handles bound one by one into an empty set sit in ways 0 to 3. The fill takes way 0, and hits on ways 1 and
+  // 2 leave way 0 the pseudo-LRU choice again, so the joining bind's hold alone keeps the second fill out of way 0
+  // until the bind has looked up again and hit.
+  task automatic hold_through_install();
+    key_t ways[$];
+    key_t fill;
+    key_t second;
+    longint accepted;
+    string what = "bind joining an install in progress";
+    int set = 10;
+    for (int i = 0; i < 4; i++) begin
+      ways.push_back(new_key(set, SHAPE_SHORT));
+      push_bind(ways[i]);
+      wait_drained();
+    end
+    fill = new_key(set, SHAPE_SHORT);
+    second = new_key(set, SHAPE_SHORT);
+    fetch_to_last_beat(fill, PREFETCH, what);
+    fetch_to_last_beat(second, PREFETCH, what);
+    accepted = accept_edge(PLAN_GAP);
+    axi_last_edge[fill] = accepted - 2;
+    axi_last_edge[second] = accepted;
+    push_bind(ways[1], PLAN_GAP);
+    push_bind(ways[2]);
+    push_bind(fill);
+    wait_accepted();
+    if (last_accept_cycle[BIND] != accepted + 2)
+      fail($sformatf("%s: binds accepted up to cycle %0d, planned up to %0d", what, last_accept_cycle[BIND], accepted + 2));
+    wait_drained();
+    axi_last_edge.delete(fill);
+    axi_last_edge.delete(second);
+    if (fetches_of(fill) != 1)
+      fail($sformatf("%s: %0d AXI reads of its handle, expected 1, because the install holds the way for the bind looked up next",
+                     what, fetches_of(fill)));
+    if (fetches_of(ways[1]) != 1 || fetches_of(ways[2]) != 1)
+      fail($sformatf("%s: the hits on ways 1 and 2 fetched their handles again", what));
+  endtask
+
   task automatic test_deadlock();
     key_t quad[$];
     key_t set_keys[$];
@@ -2706,6 +2745,7 @@ module psc_tb;
     note("install ready in the compare cycle of a hit");
     set_axi_timing(100, 100, 2, 4);
     install_start_at_lookup();
+    hold_through_install();
 
     set_axi_timing(100, 90, 2, 15);
 
