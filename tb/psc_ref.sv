@@ -262,9 +262,21 @@ package psc_ref_pkg;
       return versions[key][index];
     endfunction
 
-    // Store a new version with the same records and new values
+    // Store a block laid out by the caller
+    function void define_block(key_t key, psc_block block);
+      versions[key].delete();
+      shape_of[key] = -1;
+      salt_of[key] = 0;
+      poisoned[key] = 0;
+      versions[key].push_back(block);
+    endfunction
+
+    // Store a new version with the same records and new values; a block laid out by the caller stays as it is
     function void change(key_t key);
-      versions[key].push_back(build_block(key, shape_of[key], versions[key].size(), salt_of[key]));
+      if (shape_of[key] < 0)
+        versions[key].push_back(versions[key][0]);
+      else
+        versions[key].push_back(build_block(key, shape_of[key], versions[key].size(), salt_of[key]));
     endfunction
 
     function void change_all();

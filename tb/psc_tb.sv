@@ -1177,6 +1177,27 @@ module psc_tb;
     return key;
   endfunction
 
+  // Define a handle whose block holds one record for each unit listed, with its count of values, and then ends
+  function automatic key_t record_key(int set, int units[$], int counts[$]);
+    psc_block block = new();
+    key_t key;
+    int d = 0;
+    do
+      key = {35'(rng.next()), 5'(set)};
+    while (memory.known(key));
+    for (int i = 0; i < DWORDS; i++)
+      block.dwords[i] = 32'(rng.next());
+    foreach (units[i]) begin
+      block.dwords[d] = header(units[i], rng.below(4096), counts[i], 11'(rng.next()));
+      d += 1 + counts[i];
+    end
+    if (d < DWORDS)
+      block.dwords[d] = header(rng.below(UNITS), rng.below(4096), 0, 11'(rng.next()));
+    block.expand();
+    memory.define_block(key, block);
+    return key;
+  endfunction
+
   function automatic key_t define_key(key_t key, int shape);
     if (!memory.known(key))
       memory.define(key, shape, 32'(rng.next()), 0);
@@ -2614,6 +2635,33 @@ module psc_tb;
     note($sformatf("%0d ring reads checked", ring_reads_checked));
   endtask
 
+  // Back-to-back hits of blocks that end at one dword, in cycles per bind
+  // Blocks that end at dwords 36 to 47 take 10 cycles, as those that end at dwords 30 to 35 do, because the next
+  // lookup reads the banks while the aligner takes the current bind's pair 6. Blocks that end later take 11.
+  task automatic short_block_rate(int end_dword, int expected);
+    key_t keys[$];
+    real rate;
+    for (int k = 0; k < 4; k++) begin
+      int units[$];
+      int counts[$];
+      int left = end_dword;
+      while (left > 0) begin
+        int count = left - 1 > 7 ? 7 : left - 1;
+        units.push_back((units.size() + k) % 8);
+        counts.push_back(count);
+        left -= 1 + count;
+      end
+      keys.push_back(record_key(8 * k + 1, units, counts));
+    end
+    warm(keys);
+    measure_rate(keys, 48, 12, rate);
+    if (rate != real'(expected))
+      fail($sformatf("back-to-back hits of blocks that end at dword %0d: %0.2f cycles per bind, expected %0d",
+                     end_dword, rate, expected));
+    else
+      note($sformatf("back-to-back hits of blocks that end at dword %0d: %0d cycles per bind", end_dword, expected));
+  endtask
+
   task automatic test_records();
     key_t dr1[$];
     key_t lengths[$];
@@ -2652,6 +2700,13 @@ module psc_tb;
         push_bind(order[i], rng.chance(70) ? 0 : rng.range(1, 20));
       wait_drained();
     end
+
+    // Spacing of blocks ended early, around the lookup's overlap with pair 6
+    set_credit_delay(0, 0);
+    short_block_rate(35, 10);
+    short_block_rate(36, 10);
+    short_block_rate(47, 10);
+    short_block_rate(48, 11);
 
     check_counters(-1, -1);
   endtask
