@@ -316,6 +316,7 @@ module psc_tb;
   longint last_write_cycle;
   longint total_writes;
   int unit_writes_total[8];
+  int column_writes[8];
 
   // Core checks
   bit core_sync1;
@@ -746,6 +747,7 @@ module psc_tb;
           latency_waiting = 0;
           latency_measured = int'(cycle - latency_start);
         end
+        column_writes[(writes_sent[u] + u) % 8]++;
         writes_sent[u]++;
         unit_writes_total[u]++;
         total_writes++;
@@ -826,6 +828,7 @@ module psc_tb;
       writes_sent[u] = 0;
       credits_taken[u] = 0;
       credit_due.clear(u);
+      column_writes[u] = 0;
     end
     poisoned_binds = 0;
     requested.delete();
@@ -2635,6 +2638,74 @@ module psc_tb;
     note($sformatf("%0d ring reads checked", ring_reads_checked));
   endtask
 
+  // Image store macro of a unit's next write, as the specification maps the unit's ring: all earlier writes have left
+  function automatic int next_macro(int unit);
+    return (writes_sent[unit] + unit) % 8;
+  endfunction
+
+  task automatic bind_records(int units[$], int counts[$]);
+    if (units.size() == 0)
+      return;
+    push_bind(record_key(rng.below(32), units, counts));
+    wait_drained();
+  endtask
+
+  // Write queued two slots behind the head of its macro's queue, for one unit and one queue slot
+  // The block's second lane cycle holds one value each for two other units and then the unit, all bound for one
+  // macro with an empty queue, so the first goes straight in and the unit's write waits two slots on. The unit's idle
+  // engine must wait until the write has left the queue. The first lane cycle gives the other two units two values
+  // each, so their engines are busy in the cycle in which the unit's engine could read too early.
+  localparam int QUEUE_DEPTH = LANES > 4 ? LANES : 4;
+
+  task automatic queued_write(int unit, int slot);
+    int ahead[2];
+    int filler;
+    int macro;
+    int more;
+    int units[$];
+    int counts[$];
+
+    ahead[0] = (unit + 1) % 8;
+    ahead[1] = (unit + 2) % 8;
+    filler = (unit + 3) % 8;
+    macro = next_macro(unit);
+
+    // Bring the next writes of the other two units two macros before the unit's
+    foreach (ahead[i])
+      if (next_macro(ahead[i]) != (macro + 6) % 8) begin
+        units.push_back(ahead[i]);
+        counts.push_back((macro + 14 - next_macro(ahead[i])) % 8);
+      end
+    bind_records(units, counts);
+
+    // Step the macro's queue head with writes of a third unit, one in every eight of which lands in the macro
+    more = (slot - 2 - column_writes[macro] % QUEUE_DEPTH + 2 * QUEUE_DEPTH) % QUEUE_DEPTH;
+    units.delete();
+    counts.delete();
+    if (more > 0) begin
+      units.push_back(filler);
+      counts.push_back((macro - next_macro(filler) + 8) % 8 + 1 + 8 * (more - 1));
+    end
+    bind_records(units, counts);
+    if (next_macro(ahead[0]) != (macro + 6) % 8 || next_macro(ahead[1]) != (macro + 6) % 8 ||
+        next_macro(unit) != macro || (column_writes[macro] + 2) % QUEUE_DEPTH != slot)
+      fail($sformatf("queued write of unit %0d in slot %0d: the writes were not lined up in macro %0d", unit, slot, macro));
+
+    units.delete();
+    counts.delete();
+    foreach (ahead[i]) begin
+      units.push_back(ahead[i]);
+      counts.push_back(2);
+    end
+    foreach (ahead[i]) begin
+      units.push_back(ahead[i]);
+      counts.push_back(1);
+    end
+    units.push_back(unit);
+    counts.push_back(1);
+    bind_records(units, counts);
+  endtask
+
   // Back-to-back hits of blocks that end at one dword, in cycles per bind
   // Blocks that end at dwords 36 to 47 take 10 cycles, as those that end at dwords 30 to 35 do, because the next
   // lookup reads the banks while the aligner takes the current bind's pair 6. Blocks that end later take 11.
@@ -2707,6 +2778,13 @@ module psc_tb;
     short_block_rate(36, 10);
     short_block_rate(47, 10);
     short_block_rate(48, 11);
+
+    // A write two slots behind its queue's head, for every unit and slot
+    note("writes queued behind two others in their macro");
+    for (int unit = 0; unit < 8; unit++)
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++)
+        queued_write(unit, slot);
+    note("queued writes done");
 
     check_counters(-1, -1);
   endtask
@@ -3051,6 +3129,7 @@ module psc_tb;
       writes_sent[u] = 0;
       credits_taken[u] = 0;
       unit_writes_total[u] = 0;
+      column_writes[u] = 0;
     end
     config_reset();
     for (int r = 0; r < 4; r++)
