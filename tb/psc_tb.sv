@@ -2492,6 +2492,7 @@ module psc_tb;
     bit [15:0] value;
     bit [7:0] address;
     key_t pool[$];
+    key_t key;
     longint target;
     int packet;
     realtime header_time;
@@ -2635,6 +2636,32 @@ module psc_tb;
       fail($sformatf("STALLS high half read again: expected the captured 0x0001, seen 0x%04h", value));
     ring_write(CONTROL, 16'h0003);
     wait_drained();
+
+    // Carry INVALIDATES and PREFETCHES into their high halves with requests for an uncached handle
+    // With the prefetch enable off, every prefetch is accepted and dropped, one a cycle.
+    note("invalidates and prefetches to carry INVALIDATES and PREFETCHES into their high halves");
+    ring_write(CONTROL, 16'h0001);
+    key = new_key(0, SHAPE_FULL);
+    while (count_value[INVALIDATES] + longint'(request_queue[INVALIDATE].size()) < 65536 + 4 ||
+           count_value[PREFETCHES] + longint'(request_queue[PREFETCH].size()) < 65536 + 4) begin
+      if (count_value[INVALIDATES] < 65536 + 4)
+        while (request_queue[INVALIDATE].size() < 4)
+          push_invalidate(key, 0);
+      if (count_value[PREFETCHES] < 65536 + 4)
+        while (request_queue[PREFETCH].size() < 4)
+          push_prefetch(key);
+      @(negedge clk);
+    end
+    wait_accepted();
+    ring_write(CONTROL, 16'h0003);
+    ring_read(COUNTER_BASE + 8'(2 * INVALIDATES), value);
+    ring_read(COUNTER_BASE + 8'(2 * INVALIDATES + 1), value);
+    if (value != 16'h0001)
+      fail($sformatf("INVALIDATES high half after the carry: expected 0x0001, seen 0x%04h", value));
+    ring_read(COUNTER_BASE + 8'(2 * PREFETCHES), value);
+    ring_read(COUNTER_BASE + 8'(2 * PREFETCHES + 1), value);
+    if (value != 16'h0001)
+      fail($sformatf("PREFETCHES high half after the carry: expected 0x0001, seen 0x%04h", value));
     note($sformatf("%0d ring reads checked", ring_reads_checked));
   endtask
 
