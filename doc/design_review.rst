@@ -3,7 +3,7 @@ Design review
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
 DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, and P-n from the project's own work.
-A test named here is a run of the top-level testbench (``+test=NAME``), a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
+A test named here is a run of the top-level testbench (``+test=NAME``), a case is one of its directed steps, a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
 .. list-table::
@@ -204,24 +204,52 @@ The status column says what was run.
      - A marked or error fill is freed at the edge at which the next bind joins it, so the bind waits for nothing (pipeline model).
      - serious
      - No entry is freed at an edge at which a lookup compares tags.
-     - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs
+     - pipeline model; test ``miss``, case ``error_fill_at_lookup`` (a bind that goes straight to the lookup joins an error fill's entry at the edge at which it retires, shown by one AXI read where the step one edge earlier needs two, and completes with no writes); test ``invalidate``, case ``marked_fill_at_lookup`` (an invalidate one edge behind an older bind makes the marked entry leave at the bind's join, shown by the bind's second AXI read exactly three cycles later than a plain miss's)
    * - M-4
      - An install starts in a lookup's compare cycle and picks the way that lookup hits (pipeline model).
      - serious
      - No install begins in a compare cycle.
-     - pipeline model; the RTL's install start excludes the compare cycle; no directed test
+     - pipeline model; test ``deadlock``, case ``install_start_at_lookup`` (a fill whose install would replace the hit way is ready in the bind's compare cycle, and the bind hits with one AXI read, where a fill one edge earlier takes the way and the bind fetches again)
    * - M-5
      - An install completes at the edge at which the next bind joins it and frees the entry without seeing the waiter (pipeline model).
      - serious
      - No install finishes in a compare cycle.
-     - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs
+     - pipeline model; test ``miss``, case ``install_finish_at_lookup`` (a bind that enters the lookup at the install's last bank write is counted as a miss, does not fetch and hits on its second lookup, where one edge later it is counted as a hit). A temporary trace of the lookup's signals, run outside the testbench, showed the tag write in that bind's compare cycle: the RTL lets the install finish there, and the bind sees the entry retire and looks up again, which the fix column does not describe.
    * - M-6
      - An invalidate marks an entry after its install began, takes effect while the way's valid bit is clear, and the old copy becomes valid afterwards (pipeline model).
      - serious
      - The install checks the mark again at the tag write.
-     - pipeline model; the RTL stops such an install before its tag write; no directed test yet
+     - pipeline model; test ``invalidate``, case ``invalidate_during_install`` (the mark is stepped one edge at a time from before an install's first edge to after its tag write. From the first edge on, a handle of the full set is lost, which shows that the install had begun, and at every step a later bind of the handle misses and reads the new memory.)
    * - M-7
      - An entry is freed at the edge at which a bind's probe links to it, and the link later points at another handle's fetch (pipeline model).
      - serious
      - No entry is freed at an edge at which a bind's probe compares tags.
-     - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs
+     - pipeline model; test ``miss``, case ``error_fill_at_probe`` (a bind queued behind a waiting one links at its probe to an error fill's entry at the edge at which it retires, and completes with no writes and no AXI read of its own, where the step one edge earlier fetches again, and an invalidate and a bind of the handle follow in one cycle)
+
+Directed cases of the pipeline model
+------------------------------------
+
+The cases of rows M-3 to M-7 drive the events of each counterexample at the ports, in the cycles in which the model found them to meet.
+The testbench plans the edge at which each request is accepted, holds the last beat of a fetch until its own planned edge, and checks that the design took both at those edges.
+Each case is stepped over the edges around the meeting edge, and the step at which the events meet is told apart at the ports by a count of AXI reads, the cycle of an AXI read, the HITS and MISSES counters or a handle lost from a full set.
+The meeting edges are those of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Meeting edge
+   * - ``error_fill_at_lookup``
+     - Last beat of the error fill two edges after the acceptance of a bind that goes straight to the lookup
+   * - ``error_fill_at_probe``
+     - Last beat of the error fill three edges after the acceptance of a bind queued behind a waiting one
+   * - ``marked_fill_at_lookup``
+     - Invalidate one edge after the bind, so that the fetch is marked as the bind compares. The last beat is stepped from two edges before the bind to three after it.
+   * - ``install_start_at_lookup``
+     - Last beat of the fill at the edge that accepts the hit bind
+   * - ``install_finish_at_lookup``
+     - Bind accepted 19 edges after the last beat, as the install's last bank write lands
+   * - ``invalidate_during_install``
+     - Invalidate accepted from 2 to 19 edges after the last beat, which places its mark on each edge from the install's first to its tag write
+
