@@ -253,3 +253,80 @@ The meeting edges are those of the frozen RTL.
    * - ``invalidate_during_install``
      - Invalidate accepted from 2 to 19 edges after the last beat, which places its mark on each edge from the install's first to its tag write
 
+
+Mutant survivors
+----------------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught.
+On the frozen RTL with the testbench as it stood, the draw left the seven survivors below.
+Each new test was first seen to fail on a copy of the RTL, kept outside the repository, that carried the survivor's change by hand, and the check was then run again on the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 14 16 25 38
+
+   * - Mutant
+     - Module
+     - Line or signal
+     - Change
+     - Answer
+   * - 3
+     - ``psc_image_store``
+     - line 260, ``waiting``
+     - The check that unit 4's next write still waits in slot 2 of its macro's queue stuck at 0
+     - Caught by test ``records``, case ``queued_write``. For every unit and every queue slot, a write waits two slots behind the head of its macro's queue while the unit's engine is idle, and it must reach the unit with its own value.
+   * - 21
+     - ``psc_image_store``
+     - line 260, ``waiting``
+     - The same check for unit 6 in slot 4 stuck at 0
+     - Caught by the same case. The two writes ahead in the queue belong to units whose engines are kept busy in that cycle, because a lower unit that reads the macro in the same cycle wins its read port and hides the early read.
+   * - 9
+     - ``psc_config``
+     - line 191, ``read_value``
+     - Bit 1 of ``ring_address`` inverted in the compare with 0x19, the high half of INVALIDATES
+     - Caught by test ``ring``. Invalidates of an uncached handle carry INVALIDATES into its high half, which must then read 1. Prefetches with the prefetch enable off carry PREFETCHES at the same time.
+   * - 97
+     - ``psc_lookup``
+     - line 644, ``hold_way_next``
+     - The hold that a bind takes when it joins a fill in the middle of its install stuck off
+     - Caught by test ``deadlock``, case ``hold_through_install``. A second fill of the set is installed before the bind looks up again, and hits on two other ways leave the bind's way the pseudo-LRU choice. The bind must hit with one AXI read, as the Specification's Cache protocol section gives for the fill of the bind looked up next.
+   * - 106
+     - ``psc_lookup``
+     - line 222, ``banks_idle``
+     - The term that lets the next lookup read the banks while pair 6 is taken stuck at 0
+     - Caught by test ``records``, case ``short_block_rate``. Back-to-back hits of blocks that end at dwords 36 and 47 must take 10 cycles a bind, and take 11 with the mutant.
+   * - 16
+     - ``psc_clock_gate`` of ``u_drain.u_read_gate``
+     - line 9, pin SE
+     - Test enable stuck at 1
+     - No test can catch it. The drain's read clock then runs in every cycle, and each flop and macro read behind it holds its value in the added cycles, because with no write held, in flight, readable or on a bus its next state is its present state. Only a measure of clock activity could tell it apart, and no run of the testbench makes one.
+   * - 91
+     - ``psc_image_store``
+     - line 89, ``write_need``
+     - ``|queue_busy`` stuck at 1
+     - No test can catch it, for the same reason. The image store's write clock then runs in every cycle, and with no lane, intake entry or queued write, no flop or macro behind it changes.
+
+The equivalence of mutants 16 and 91 rests on reading the RTL.
+The sign-off's own proof of each stopped at its time limit without an answer, and no longer proof was run.
+
+.. list-table:: Mutant check, ``signoff run signoff/psc.toml --only mutants -j 4``
+   :header-rows: 1
+
+   * - Testbench
+     - All modules
+     - Control logic
+     - Survivors
+   * - Before the new cases
+     - 26 of 30
+     - 17 of 20
+     - 3, 9, 16, 21, 91, 97, 106
+   * - With the new cases
+     - 29 of 30
+     - 19 of 20
+     - 16, 91
+
+Mutant 6, a credit counter's return stuck off, was caught by a failure of test ``deadlock`` before and is now counted as a hang of test ``reset`` with seed 12.
+That run reports its first failure within 6,000 cycles but goes on to the watchdog, and the check stops it at its time limit.
+
+The high halves of BINDS, HITS, MISSES and ERRORS, which this draw did not pick, are read only below their carry.
+Carrying BINDS and HITS takes 65,536 hit binds, about 400,000 cycles at six cycles each, and MISSES and ERRORS take as many fetches, over 1,000,000 cycles, which would multiply the time of the runs, so they were left out.
