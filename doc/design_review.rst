@@ -3,7 +3,7 @@ Design review
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
 DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, and P-n from the project's own work.
-A test named here is a run of the top-level testbench (``+test=NAME``), a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
+A test named here is a run of the top-level testbench (``+test=NAME``), a case is one of its directed steps, a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
 .. list-table::
@@ -204,32 +204,42 @@ The status column says what was run.
      - A marked or error fill is freed at the edge at which the next bind joins it, so the bind waits for nothing (pipeline model).
      - serious
      - No entry is freed at an edge at which a lookup compares tags.
-     - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs
+     - pipeline model; test ``miss``, case ``error_fill_at_lookup`` (a bind that goes straight to the lookup joins an error fill's entry at the edge at which it retires, shown by one AXI read where the step one edge earlier needs two, and completes with no writes); test ``invalidate``, case ``marked_fill_at_lookup`` (an invalidate one edge behind an older bind makes the marked entry leave at the bind's join, shown by the bind's second AXI read exactly three cycles later than a plain miss's)
    * - M-4
      - An install starts in a lookup's compare cycle and picks the way that lookup hits (pipeline model).
      - serious
      - No install begins in a compare cycle.
-     - pipeline model; the RTL's install start excludes the compare cycle; no directed test
+     - pipeline model; test ``deadlock``, case ``install_start_at_lookup`` (a fill whose install would replace the hit way is ready in the bind's compare cycle, and the bind hits with one AXI read, where a fill one edge earlier takes the way and the bind fetches again)
    * - M-5
      - An install completes at the edge at which the next bind joins it and frees the entry without seeing the waiter (pipeline model).
      - serious
      - No install finishes in a compare cycle.
-     - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs
+     - pipeline model; test ``miss``, case ``install_finish_at_lookup`` (a bind that enters the lookup at the install's last bank write is counted as a miss, does not fetch and hits on its second lookup, where one edge later it is counted as a hit). A temporary trace of the lookup's signals, run outside the testbench, showed the tag write in that bind's compare cycle: the RTL lets the install finish there, and the bind sees the entry retire and looks up again, which the fix column does not describe.
    * - M-6
      - An invalidate marks an entry after its install began, takes effect while the way's valid bit is clear, and the old copy becomes valid afterwards (pipeline model).
      - serious
      - The install checks the mark again at the tag write.
-     - pipeline model; the RTL stops such an install before its tag write; no directed test yet
+     - pipeline model; test ``invalidate``, case ``invalidate_during_install`` (the mark is stepped one edge at a time from before an install's first edge to after its tag write. From the first edge on, a handle of the full set is lost, which shows that the install had begun, and at every step a later bind of the handle misses and reads the new memory.)
    * - M-7
      - An entry is freed at the edge at which a bind's probe links to it, and the link later points at another handle's fetch (pipeline model).
      - serious
      - No entry is freed at an edge at which a bind's probe compares tags.
-     - pipeline model only; whether the RTL keeps this rule is not shown beyond the random testbench runs
+     - pipeline model; test ``miss``, case ``error_fill_at_probe`` (a bind queued behind a waiting one links at its probe to an error fill's entry at the edge at which it retires, and completes with no writes and no AXI read of its own, where the step one edge earlier fetches again, and an invalidate and a bind of the handle follow in one cycle)
    * - L-1
      - The hit latency was counted to the image store's write queues. The first write of a hit into an idle block was sampled at a macro's write pins at E8, eight cycles after the accepting edge, against a limit of seven.
      - serious
      - A queue that holds nothing passes the first lane of a moving front entry straight to its macro at E7, while the lane still takes the head slot and the head steps past it. This changed the RTL after the freeze.
      - own check of the hit latency (7 cycles into an idle block, 8 on its bad case, run in CI); all testbench runs; run R07, where the path into the macros' write pins closed at SS with +45.8 ps
+   * - L-2
+     - The mutant survivors stood in no document, although the bars passed with 28 of 30 and 17 of 20.
+     - serious
+     - Each survivor is listed with its place and change in the section below, with the test that now catches it or the reason that no run of the testbench's size can.
+     - section Mutant survivors; sign-off's mutant check
+   * - L-3
+     - Hazards M-3, M-5 and M-7 of the pipeline model were shown for the RTL only by random runs.
+     - serious
+     - Each counterexample is a directed case that drives the hazard's events at the ports at the edge at which the model found them to meet, with M-4 and M-6 as well.
+     - section Directed cases of the pipeline model; rows M-3 to M-7
    * - L-4
      - The hold slack at FF was 8.6 ps, and flat timing at the engine top is a few ps worse than the block alone.
      - minor
@@ -240,3 +250,108 @@ The status column says what was run.
      - minor
      - Kept at the leaf level. On R06 the skew ran from a lookup data bank's pin to image store queue flops, and on R07 from a fill buffer's pin to an image store macro's write clock. Hung one buffer higher in trial R08, the image store's pins led their flops, but the skew rose to 88.0 ps, their input hold cells from 96 to 182 and the setup slack at SS fell from 39.1 to 10.9 ps.
      - report of clock sinks, runs R07 and R08
+
+Directed cases of the pipeline model
+------------------------------------
+
+The cases of rows M-3 to M-7 drive the events of each counterexample at the ports, in the cycles in which the model found them to meet.
+The testbench plans the edge at which each request is accepted, holds the last beat of a fetch until its own planned edge, and checks that the design took both at those edges.
+Each case is stepped over the edges around the meeting edge, and the step at which the events meet is told apart at the ports by a count of AXI reads, the cycle of an AXI read, the HITS and MISSES counters or a handle lost from a full set.
+The meeting edges are those of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Meeting edge
+   * - ``error_fill_at_lookup``
+     - Last beat of the error fill two edges after the acceptance of a bind that goes straight to the lookup
+   * - ``error_fill_at_probe``
+     - Last beat of the error fill three edges after the acceptance of a bind queued behind a waiting one
+   * - ``marked_fill_at_lookup``
+     - Invalidate one edge after the bind, so that the fetch is marked as the bind compares. The last beat is stepped from two edges before the bind to three after it.
+   * - ``install_start_at_lookup``
+     - Last beat of the fill at the edge that accepts the hit bind
+   * - ``install_finish_at_lookup``
+     - Bind accepted 19 edges after the last beat, as the install's last bank write lands
+   * - ``invalidate_during_install``
+     - Invalidate accepted from 2 to 19 edges after the last beat, which places its mark on each edge from the install's first to its tag write
+
+
+Mutant survivors
+----------------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught.
+On the frozen RTL with the testbench as it stood, the draw left the seven survivors below.
+Each new test was first seen to fail on a copy of the RTL, kept outside the repository, that carried the survivor's change by hand, and the check was then run again on the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 14 16 25 38
+
+   * - Mutant
+     - Module
+     - Line or signal
+     - Change
+     - Answer
+   * - 3
+     - ``psc_image_store``
+     - line 260, ``waiting``
+     - The check that unit 4's next write still waits in slot 2 of its macro's queue stuck at 0
+     - Caught by test ``records``, case ``queued_write``. For every unit and every queue slot, a write waits two slots behind the head of its macro's queue while the unit's engine is idle, and it must reach the unit with its own value.
+   * - 21
+     - ``psc_image_store``
+     - line 260, ``waiting``
+     - The same check for unit 6 in slot 4 stuck at 0
+     - Caught by the same case. The two writes ahead in the queue belong to units whose engines are kept busy in that cycle, because a lower unit that reads the macro in the same cycle wins its read port and hides the early read.
+   * - 9
+     - ``psc_config``
+     - line 191, ``read_value``
+     - Bit 1 of ``ring_address`` inverted in the compare with 0x19, the high half of INVALIDATES
+     - Caught by test ``ring``. Invalidates of an uncached handle carry INVALIDATES into its high half, which must then read 1. Prefetches with the prefetch enable off carry PREFETCHES at the same time.
+   * - 97
+     - ``psc_lookup``
+     - line 644, ``hold_way_next``
+     - The hold that a bind takes when it joins a fill in the middle of its install stuck off
+     - Caught by test ``deadlock``, case ``hold_through_install``. A second fill of the set is installed before the bind looks up again, and hits on two other ways leave the bind's way the pseudo-LRU choice. The bind must hit with one AXI read, as the Specification's Cache protocol section gives for the fill of the bind looked up next.
+   * - 106
+     - ``psc_lookup``
+     - line 222, ``banks_idle``
+     - The term that lets the next lookup read the banks while pair 6 is taken stuck at 0
+     - Caught by test ``records``, case ``short_block_rate``. Back-to-back hits of blocks that end at dwords 36 and 47 must take 10 cycles a bind, and take 11 with the mutant.
+   * - 16
+     - ``psc_clock_gate`` of ``u_drain.u_read_gate``
+     - line 9, pin SE
+     - Test enable stuck at 1
+     - No test can catch it. The drain's read clock then runs in every cycle, and each flop and macro read behind it holds its value in the added cycles, because with no write held, in flight, readable or on a bus its next state is its present state. Only a measure of clock activity could tell it apart, and no run of the testbench makes one.
+   * - 91
+     - ``psc_image_store``
+     - line 89, ``write_need``
+     - ``|queue_busy`` stuck at 1
+     - No test can catch it, for the same reason. The image store's write clock then runs in every cycle, and with no lane, intake entry or queued write, no flop or macro behind it changes.
+
+The equivalence of mutants 16 and 91 rests on reading the RTL.
+The sign-off's own proof of each stopped at its time limit without an answer, and no longer proof was run.
+
+.. list-table:: Mutant check, ``signoff run signoff/psc.toml --only mutants -j 4``
+   :header-rows: 1
+
+   * - Testbench
+     - All modules
+     - Control logic
+     - Survivors
+   * - Before the new cases
+     - 26 of 30
+     - 17 of 20
+     - 3, 9, 16, 21, 91, 97, 106
+   * - With the new cases
+     - 29 of 30
+     - 19 of 20
+     - 16, 91
+
+Mutant 6, a credit counter's return stuck off, was caught by a failure of test ``deadlock`` before and is now counted as a hang of test ``reset`` with seed 12.
+That run reports its first failure within 6,000 cycles but goes on to the watchdog, and the check stops it at its time limit.
+
+The high halves of BINDS, HITS, MISSES and ERRORS, which this draw did not pick, are read only below their carry.
+Carrying BINDS and HITS takes 65,536 hit binds, about 400,000 cycles at six cycles each, and MISSES and ERRORS take as many fetches, over 1,000,000 cycles, which would multiply the time of the runs, so they were left out.

@@ -289,6 +289,9 @@ module psc_tb;
   bit fetch_error[4];
   bit axi_hold_all;
   bit axi_hold_key[key_t];
+  longint axi_last_edge[key_t];
+  longint ar_cycle[key_t];
+  longint fill_cycle[key_t];
   int arready_percent;
   int rvalid_percent;
   int latency_min;
@@ -313,6 +316,7 @@ module psc_tb;
   longint last_write_cycle;
   longint total_writes;
   int unit_writes_total[8];
+  int column_writes[8];
 
   // Core checks
   bit core_sync1;
@@ -626,6 +630,7 @@ module psc_tb;
     if (!ar_count.exists(key))
       ar_count[key] = 0;
     ar_count[key]++;
+    ar_cycle[key] = cycle;
 
     // A prefetch never takes the last free miss entry
     prefetch_held = 0;
@@ -654,6 +659,7 @@ module psc_tb;
         fetch_next_beat[r_id]++;
         if (fetch_next_beat[r_id] == 16) begin
           fetch_active[r_id] = 0;
+          fill_cycle[fetch_key[r_id]] = cycle;
           if (trace)
             note($sformatf("AXI read id %0d key 0x%010h complete%s", r_id, fetch_key[r_id], fetch_error[r_id] ? " with an error" : ""));
           if (fetch_error[r_id]) begin
@@ -665,6 +671,13 @@ module psc_tb;
       r_presenting = 0;
     end
   endtask
+
+  // A last beat with a set edge is driven so that the design takes it exactly at that edge
+  function automatic bit last_beat_held(int id);
+    if (fetch_next_beat[id] != 15 || !axi_last_edge.exists(fetch_key[id]))
+      return 0;
+    return cycle + 1 < axi_last_edge[fetch_key[id]];
+  endfunction
 
   task automatic drive_axi();
     int eligible[$];
@@ -683,7 +696,8 @@ module psc_tb;
 
     if (!r_presenting) begin
       for (int i = 0; i < 4; i++)
-        if (fetch_active[i] && cycle >= fetch_release[i] && !axi_hold_all && !axi_hold_key.exists(fetch_key[i]))
+        if (fetch_active[i] && cycle >= fetch_release[i] && !axi_hold_all && !axi_hold_key.exists(fetch_key[i]) &&
+            !last_beat_held(i))
           eligible.push_back(i);
       if (eligible.size() > 0 && axi_rng.chance(rvalid_percent)) begin
         id = eligible[axi_rng.below(eligible.size())];
@@ -733,6 +747,7 @@ module psc_tb;
           latency_waiting = 0;
           latency_measured = int'(cycle - latency_start);
         end
+        column_writes[(writes_sent[u] + u) % 8]++;
         writes_sent[u]++;
         unit_writes_total[u]++;
         total_writes++;
@@ -813,6 +828,7 @@ module psc_tb;
       writes_sent[u] = 0;
       credits_taken[u] = 0;
       credit_due.clear(u);
+      column_writes[u] = 0;
     end
     poisoned_binds = 0;
     requested.delete();
@@ -1164,6 +1180,27 @@ module psc_tb;
     return key;
   endfunction
 
+  // Define a handle whose block holds one record for each unit listed, with its count of values, and then ends
+  function automatic key_t record_key(int set, int units[$], int counts[$]);
+    psc_block block = new();
+    key_t key;
+    int d = 0;
+    do
+      key = {35'(rng.next()), 5'(set)};
+    while (memory.known(key));
+    for (int i = 0; i < DWORDS; i++)
+      block.dwords[i] = 32'(rng.next());
+    foreach (units[i]) begin
+      block.dwords[d] = header(units[i], rng.below(4096), counts[i], 11'(rng.next()));
+      d += 1 + counts[i];
+    end
+    if (d < DWORDS)
+      block.dwords[d] = header(rng.below(UNITS), rng.below(4096), 0, 11'(rng.next()));
+    block.expand();
+    memory.define_block(key, block);
+    return key;
+  endfunction
+
   function automatic key_t define_key(key_t key, int shape);
     if (!memory.known(key))
       memory.define(key, shape, 32'(rng.next()), 0);
@@ -1271,6 +1308,58 @@ module psc_tb;
       if (waited > limit)
         fatal($sformatf("the AXI read of key 0x%010h did not finish", key));
     end
+  endtask
+
+  // Requests at planned edges against a held last beat
+
+  localparam longint EDGE_NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int PLAN_GAP = 24;
+
+  // Beats taken of a handle's outstanding fetch, or -1 when none is outstanding
+  function automatic int beats_taken(key_t key);
+    for (int id = 0; id < 4; id++)
+      if (fetch_active[id] && fetch_key[id] == key)
+        return fetch_next_beat[id];
+    return -1;
+  endfunction
+
+  // Edge at which a request pushed now with this gap is accepted, while its ready stays high
+  function automatic longint accept_edge(int gap);
+    return cycle + 2 + longint'(gap);
+  endfunction
+
+  task automatic wait_edge(longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  function automatic void check_accept(int channel, longint planned, string what);
+    if (last_accept_cycle[channel] != planned)
+      fail($sformatf("%s: %s accepted at cycle %0d, planned for %0d", what, channel_name(channel),
+                     last_accept_cycle[channel], planned));
+  endfunction
+
+  // Fetch a handle and let every beat but the last through
+  task automatic fetch_to_last_beat(key_t key, int channel, string what);
+    int reads_before = fetches_of(key);
+    int waited = 0;
+    axi_last_edge[key] = EDGE_NEVER;
+    push_request(channel, key);
+    wait_fetch(key, reads_before, 200, what);
+    while (beats_taken(key) != 15 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (beats_taken(key) != 15)
+      fail($sformatf("%s: the fetch did not reach its last beat", what));
+  endtask
+
+  // Wait for the planned last beat and check that the design took it at that edge
+  task automatic check_last_beat(key_t key, longint target, string what);
+    wait_edge(target);
+    if (!fill_cycle.exists(key) || fill_cycle[key] != target)
+      fail($sformatf("%s: last beat taken at cycle %0d, planned for %0d", what,
+                     fill_cycle.exists(key) ? fill_cycle[key] : -1, target));
   endtask
 
   task automatic set_axi_timing(int arready, int rvalid, int low, int high, bit interleave = 1);
@@ -1575,6 +1664,108 @@ module psc_tb;
     $display("FIGURE lanes %0d", LANES);
   endtask
 
+  // Edges from a bind's acceptance to a last beat that frees its fill's entry at the edge at which the bind joins that
+  // entry: at the lookup of a bind that goes straight to it, and at the acceptance probe of a bind queued behind another
+  localparam int LOOKUP_JOIN_BEAT = 2;
+  localparam int PROBE_JOIN_BEAT = 3;
+
+  // Edges from a last beat to an install's last bank write, with no lookup in the way
+  localparam int INSTALL_WRITE_EDGES = 20;
+
+  // Error fill that leaves its entry at the edge at which the next bind joins it at the lookup
+  // One edge earlier the bind finds no entry and fetches again, so the fetch count marks the case.
+  task automatic error_fill_at_lookup();
+    longint accepted;
+    int expected;
+    string what;
+    for (int offset = LOOKUP_JOIN_BEAT - 3; offset <= LOOKUP_JOIN_BEAT + 2; offset++) begin
+      key_t key = new_key(12, SHAPE_FULL, 1);
+      what = $sformatf("error fill %0d edges after the bind", offset);
+      fetch_to_last_beat(key, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted + offset;
+      push_bind(key, PLAN_GAP);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_last_beat(key, accepted + offset, what);
+      wait_drained();
+      axi_last_edge.delete(key);
+      expected = offset < LOOKUP_JOIN_BEAT ? 2 : 1;
+      if (fetches_of(key) != expected)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected %0d", what, fetches_of(key), expected));
+      else if (offset == LOOKUP_JOIN_BEAT)
+        note($sformatf("%s: the entry retired as the bind joined it, one AXI read", what));
+    end
+  endtask
+
+  // Error fill that leaves its entry at the edge at which a younger bind's probe links to it, then an invalidate and a
+  // bind of the handle in one cycle
+  // The linked bind must take the error then and there: one edge earlier its probe fetches again.
+  task automatic error_fill_at_probe();
+    longint accepted;
+    int expected;
+    string what;
+    for (int offset = PROBE_JOIN_BEAT - 2; offset <= PROBE_JOIN_BEAT + 2; offset++) begin
+      key_t key = new_key(13, SHAPE_FULL, 1);
+      what = $sformatf("error fill %0d edges after a probing bind", offset);
+      fetch_to_last_beat(key, BIND, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted + offset;
+      push_bind(key, PLAN_GAP);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_last_beat(key, accepted + offset, what);
+      push_invalidate(key, 0);
+      push_bind(key);
+      wait_drained();
+      axi_last_edge.delete(key);
+      expected = offset < PROBE_JOIN_BEAT ? 3 : 2;
+      if (fetches_of(key) != expected)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected %0d", what, fetches_of(key), expected));
+      else if (offset == PROBE_JOIN_BEAT)
+        note($sformatf("%s: the entry retired as the probe linked to it, no AXI read for the linked bind", what));
+    end
+  endtask
+
+  // Install whose tag write lands at the edge at which a bind joins its entry, then a second bind of the handle
+  // The tag write waits while the lookup reads the tags, so a bind that enters the lookup at the last bank write
+  // compares while the tag is written, misses and hits on its second lookup. One edge later it hits at once.
+  task automatic install_finish_at_lookup();
+    longint accepted;
+    longint hits_before;
+    longint misses_before;
+    longint hits;
+    longint misses;
+    int expected;
+    string what;
+    for (int lag = INSTALL_WRITE_EDGES - 3; lag <= INSTALL_WRITE_EDGES + 1; lag++) begin
+      key_t key = new_key(14, SHAPE_FULL);
+      what = $sformatf("bind %0d edges after the last beat of a prefetch", lag);
+      read_counter(HITS, hits_before);
+      read_counter(MISSES, misses_before);
+      fetch_to_last_beat(key, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted - lag;
+      push_bind(key, PLAN_GAP);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_last_beat(key, accepted - lag, what);
+      push_bind(key);
+      wait_drained();
+      axi_last_edge.delete(key);
+      read_counter(HITS, hits);
+      read_counter(MISSES, misses);
+      expected = lag < INSTALL_WRITE_EDGES ? 1 : 0;
+      if (fetches_of(key) != 1)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected 1", what, fetches_of(key)));
+      if (misses - misses_before != expected || hits - hits_before != 2 - expected)
+        fail($sformatf("%s: counted %0d hits and %0d misses, expected %0d and %0d", what, hits - hits_before,
+                       misses - misses_before, 2 - expected, expected));
+      else if (lag == INSTALL_WRITE_EDGES - 1)
+        note($sformatf("%s: the tag write met the bind's join, counted as a miss", what));
+    end
+  endtask
+
   task automatic test_miss();
     key_t pool[$];
     key_t quiet[$];
@@ -1629,6 +1820,13 @@ module psc_tb;
     wait_drained();
     if (fetches_of(probe) != reads_before)
       fail("bind of a prefetched handle fetched it again");
+
+    // Entries that leave at the edge at which a bind joins them
+    note("fills that end at the edge of a bind's join");
+    set_axi_timing(100, 100, 2, 4);
+    error_fill_at_lookup();
+    error_fill_at_probe();
+    install_finish_at_lookup();
 
     check_counters(-1, -1);
   endtask
@@ -1834,6 +2032,127 @@ module psc_tb;
     note("invalidates around the end of a bind's reading done");
   endtask
 
+  // Marked fill that leaves its entry at the edge at which an older bind joins it, stepped across the fill's arrival
+  // An invalidate one edge behind the bind marks the fetch as the bind compares, so the entry leaves at the join, by a
+  // discard or by a stopped install. The bind then looks up again, and its fetch goes out three edges later than a
+  // plain miss's would. A fill two edges later sees the bind's link and is installed for it.
+  task automatic marked_fill_at_lookup();
+    key_t plain;
+    longint accepted;
+    int miss_delay;
+    int offsets[5] = '{-2, 0, 1, 2, 3};
+    int expected_delay[5] = '{3, 3, 3, 4, 0};
+    string what;
+
+    // Time a plain miss
+    plain = new_key(27, SHAPE_FULL);
+    accepted = accept_edge(2);
+    push_bind(plain, 2);
+    wait_drained();
+    check_accept(BIND, accepted, "plain miss");
+    miss_delay = int'(ar_cycle[plain] - accepted);
+    note($sformatf("plain miss: AXI read %0d cycles after the bind", miss_delay));
+
+    foreach (offsets[i]) begin
+      key_t key = new_key(27, SHAPE_FULL);
+      what = $sformatf("marked fill %0d edges after the bind", offsets[i]);
+      fetch_to_last_beat(key, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted + offsets[i];
+      push_bind(key, PLAN_GAP);
+      push_invalidate(key, 1, PLAN_GAP + 1);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_accept(INVALIDATE, accepted + 1, what);
+      check_last_beat(key, accepted + offsets[i], what);
+      wait_drained();
+      axi_last_edge.delete(key);
+      if (expected_delay[i] == 0) begin
+        if (fetches_of(key) != 1)
+          fail($sformatf("%s: %0d AXI reads of the handle, expected the marked fill installed for the older bind",
+                         what, fetches_of(key)));
+      end else if (fetches_of(key) != 2)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected 2", what, fetches_of(key)));
+      else if (ar_cycle[key] - accepted != longint'(miss_delay + expected_delay[i]))
+        fail($sformatf("%s: second AXI read %0d cycles after the bind, expected %0d", what, ar_cycle[key] - accepted,
+                       miss_delay + expected_delay[i]));
+      else if (expected_delay[i] == 3)
+        note($sformatf("%s: the entry left as the bind joined it, AXI read again %0d cycles after the bind", what,
+                       ar_cycle[key] - accepted));
+    end
+  endtask
+
+  // Fill four fresh handles into a set and check that they stay
+  task automatic fill_set(int set, ref key_t ways[$]);
+    int reads_before[4];
+    ways.delete();
+    for (int i = 0; i < 4; i++)
+      ways.push_back(new_key(set, SHAPE_SHORT));
+    warm(ways);
+    foreach (ways[i])
+      reads_before[i] = fetches_of(ways[i]);
+    warm(ways);
+    foreach (ways[i])
+      if (fetches_of(ways[i]) != reads_before[i])
+        fail($sformatf("set %0d does not hold four fresh handles", set));
+  endtask
+
+  // Count the handles of a set that must be fetched again
+  task automatic count_evicted(key_t ways[$], output int evicted);
+    int reads_before[4];
+    foreach (ways[i])
+      reads_before[i] = fetches_of(ways[i]);
+    warm(ways);
+    evicted = 0;
+    foreach (ways[i])
+      evicted += fetches_of(ways[i]) != reads_before[i];
+  endtask
+
+  // Invalidate stepped one edge at a time across the install of a prefetch fill into a full set, then a bind
+  // An install takes its victim at its first edge, so from there on a handle of the set is lost, whether the mark
+  // stops the install or the invalidate removes the finished copy. The bind must miss and read the new memory.
+  localparam int INSTALL_START_EDGES = 3;
+  localparam int INSTALL_TAG_EDGES = 21;
+
+  task automatic invalidate_during_install();
+    key_t ways[$];
+    longint accepted;
+    int evicted;
+    bit begun;
+    int stopped;
+    string what;
+    stopped = 0;
+    for (int lag = INSTALL_START_EDGES - 3; lag <= INSTALL_TAG_EDGES + 1; lag++) begin
+      key_t key;
+      int set = 28 + lag % 4;
+      what = $sformatf("invalidate %0d edges after the last beat", lag);
+      fill_set(set, ways);
+      key = new_key(set, SHAPE_FULL);
+      fetch_to_last_beat(key, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[key] = accepted - lag;
+      push_invalidate(key, 1, PLAN_GAP);
+      wait_accepted();
+      check_accept(INVALIDATE, accepted, what);
+      check_last_beat(key, accepted - lag, what);
+      wait_drained();
+      axi_last_edge.delete(key);
+
+      // The mark lands one edge after the acceptance
+      count_evicted(ways, evicted);
+      begun = lag + 1 >= INSTALL_START_EDGES;
+      if ((evicted > 0) != begun)
+        fail($sformatf("%s: %0d handles of the full set lost, expected %s", what, evicted, begun ? "some" : "none"));
+      stopped += begun && lag + 1 < INSTALL_TAG_EDGES;
+
+      push_bind(key);
+      wait_drained();
+      if (fetches_of(key) != 2)
+        fail($sformatf("%s: %0d AXI reads of the handle, expected 2", what, fetches_of(key)));
+    end
+    note($sformatf("marks landed at each of the %0d edges from an install's first to its tag write", stopped));
+  endtask
+
   task automatic test_invalidate();
     key_t pool[$];
     key_t key;
@@ -1914,6 +2233,12 @@ module psc_tb;
     overlap_same_cycle(17, 0, 0);
     overlap_same_cycle(19, 2, 1);
     overlap_same_cycle(23, 0, 1);
+
+    // Marks that meet a bind's join and an install in progress
+    note("marked fills at the edge of a bind's join, and marks during an install");
+    set_axi_timing(100, 100, 2, 4);
+    marked_fill_at_lookup();
+    invalidate_during_install();
     set_axi_timing(80, 80, 2, 30);
 
     // Random traffic with invalidates and memory changes
@@ -2167,6 +2492,7 @@ module psc_tb;
     bit [15:0] value;
     bit [7:0] address;
     key_t pool[$];
+    key_t key;
     longint target;
     int packet;
     realtime header_time;
@@ -2310,7 +2636,128 @@ module psc_tb;
       fail($sformatf("STALLS high half read again: expected the captured 0x0001, seen 0x%04h", value));
     ring_write(CONTROL, 16'h0003);
     wait_drained();
+
+    // Carry INVALIDATES and PREFETCHES into their high halves with requests for an uncached handle
+    // With the prefetch enable off, every prefetch is accepted and dropped, one a cycle.
+    note("invalidates and prefetches to carry INVALIDATES and PREFETCHES into their high halves");
+    ring_write(CONTROL, 16'h0001);
+    key = new_key(0, SHAPE_FULL);
+    while (count_value[INVALIDATES] + longint'(request_queue[INVALIDATE].size()) < 65536 + 4 ||
+           count_value[PREFETCHES] + longint'(request_queue[PREFETCH].size()) < 65536 + 4) begin
+      if (count_value[INVALIDATES] < 65536 + 4)
+        while (request_queue[INVALIDATE].size() < 4)
+          push_invalidate(key, 0);
+      if (count_value[PREFETCHES] < 65536 + 4)
+        while (request_queue[PREFETCH].size() < 4)
+          push_prefetch(key);
+      @(negedge clk);
+    end
+    wait_accepted();
+    ring_write(CONTROL, 16'h0003);
+    ring_read(COUNTER_BASE + 8'(2 * INVALIDATES), value);
+    ring_read(COUNTER_BASE + 8'(2 * INVALIDATES + 1), value);
+    if (value != 16'h0001)
+      fail($sformatf("INVALIDATES high half after the carry: expected 0x0001, seen 0x%04h", value));
+    ring_read(COUNTER_BASE + 8'(2 * PREFETCHES), value);
+    ring_read(COUNTER_BASE + 8'(2 * PREFETCHES + 1), value);
+    if (value != 16'h0001)
+      fail($sformatf("PREFETCHES high half after the carry: expected 0x0001, seen 0x%04h", value));
     note($sformatf("%0d ring reads checked", ring_reads_checked));
+  endtask
+
+  // Image store macro of a unit's next write, as the specification maps the unit's ring: all earlier writes have left
+  function automatic int next_macro(int unit);
+    return (writes_sent[unit] + unit) % 8;
+  endfunction
+
+  task automatic bind_records(int units[$], int counts[$]);
+    if (units.size() == 0)
+      return;
+    push_bind(record_key(rng.below(32), units, counts));
+    wait_drained();
+  endtask
+
+  // Write queued two slots behind the head of its macro's queue, for one unit and one queue slot
+  // The block's second lane cycle holds one value each for two other units and then the unit, all bound for one
+  // macro with an empty queue, so the first goes straight in and the unit's write waits two slots on. The unit's idle
+  // engine must wait until the write has left the queue. The first lane cycle gives the other two units two values
+  // each, so their engines are busy in the cycle in which the unit's engine could read too early.
+  localparam int QUEUE_DEPTH = LANES > 4 ? LANES : 4;
+
+  task automatic queued_write(int unit, int slot);
+    int ahead[2];
+    int filler;
+    int macro;
+    int more;
+    int units[$];
+    int counts[$];
+
+    ahead[0] = (unit + 1) % 8;
+    ahead[1] = (unit + 2) % 8;
+    filler = (unit + 3) % 8;
+    macro = next_macro(unit);
+
+    // Bring the next writes of the other two units two macros before the unit's
+    foreach (ahead[i])
+      if (next_macro(ahead[i]) != (macro + 6) % 8) begin
+        units.push_back(ahead[i]);
+        counts.push_back((macro + 14 - next_macro(ahead[i])) % 8);
+      end
+    bind_records(units, counts);
+
+    // Step the macro's queue head with writes of a third unit, one in every eight of which lands in the macro
+    more = (slot - 2 - column_writes[macro] % QUEUE_DEPTH + 2 * QUEUE_DEPTH) % QUEUE_DEPTH;
+    units.delete();
+    counts.delete();
+    if (more > 0) begin
+      units.push_back(filler);
+      counts.push_back((macro - next_macro(filler) + 8) % 8 + 1 + 8 * (more - 1));
+    end
+    bind_records(units, counts);
+    if (next_macro(ahead[0]) != (macro + 6) % 8 || next_macro(ahead[1]) != (macro + 6) % 8 ||
+        next_macro(unit) != macro || (column_writes[macro] + 2) % QUEUE_DEPTH != slot)
+      fail($sformatf("queued write of unit %0d in slot %0d: the writes were not lined up in macro %0d", unit, slot, macro));
+
+    units.delete();
+    counts.delete();
+    foreach (ahead[i]) begin
+      units.push_back(ahead[i]);
+      counts.push_back(2);
+    end
+    foreach (ahead[i]) begin
+      units.push_back(ahead[i]);
+      counts.push_back(1);
+    end
+    units.push_back(unit);
+    counts.push_back(1);
+    bind_records(units, counts);
+  endtask
+
+  // Back-to-back hits of blocks that end at one dword, in cycles per bind
+  // Blocks that end at dwords 36 to 47 take 10 cycles, as those that end at dwords 30 to 35 do, because the next
+  // lookup reads the banks while the aligner takes the current bind's pair 6. Blocks that end later take 11.
+  task automatic short_block_rate(int end_dword, int expected);
+    key_t keys[$];
+    real rate;
+    for (int k = 0; k < 4; k++) begin
+      int units[$];
+      int counts[$];
+      int left = end_dword;
+      while (left > 0) begin
+        int count = left - 1 > 7 ? 7 : left - 1;
+        units.push_back((units.size() + k) % 8);
+        counts.push_back(count);
+        left -= 1 + count;
+      end
+      keys.push_back(record_key(8 * k + 1, units, counts));
+    end
+    warm(keys);
+    measure_rate(keys, 48, 12, rate);
+    if (rate != real'(expected))
+      fail($sformatf("back-to-back hits of blocks that end at dword %0d: %0.2f cycles per bind, expected %0d",
+                     end_dword, rate, expected));
+    else
+      note($sformatf("back-to-back hits of blocks that end at dword %0d: %0d cycles per bind", end_dword, expected));
   endtask
 
   task automatic test_records();
@@ -2351,7 +2798,98 @@ module psc_tb;
         push_bind(order[i], rng.chance(70) ? 0 : rng.range(1, 20));
       wait_drained();
     end
+
+    // Spacing of blocks ended early, around the lookup's overlap with pair 6
+    set_credit_delay(0, 0);
+    short_block_rate(35, 10);
+    short_block_rate(36, 10);
+    short_block_rate(47, 10);
+    short_block_rate(48, 11);
+
+    // A write two slots behind its queue's head, for every unit and slot
+    note("writes queued behind two others in their macro");
+    for (int unit = 0; unit < 8; unit++)
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++)
+        queued_write(unit, slot);
+    note("queued writes done");
+
     check_counters(-1, -1);
+  endtask
+
+  // Fill whose install is ready to start in the compare cycle of a bind that hits the way it would replace
+  // Four handles bound one by one into an empty set leave the first one the pseudo-LRU victim. The install waits out
+  // the compare and the hit's update, and the hit then holds the way, so from a last beat at the bind's acceptance on
+  // the bind hits. One edge earlier the install starts first, takes the way, and the bind fetches its handle again.
+  task automatic install_start_at_lookup();
+    key_t ways[$];
+    key_t fill;
+    longint accepted;
+    int expected;
+    string what;
+    for (int offset = -2; offset <= 1; offset++) begin
+      int set = 2 * (offset + 2);
+      what = $sformatf("fill %0d edges after a hit bind", offset);
+      ways.delete();
+      for (int i = 0; i < 4; i++) begin
+        ways.push_back(new_key(set, SHAPE_SHORT));
+        push_bind(ways[i]);
+        wait_drained();
+      end
+      fill = new_key(set, SHAPE_SHORT);
+      fetch_to_last_beat(fill, PREFETCH, what);
+      accepted = accept_edge(PLAN_GAP);
+      axi_last_edge[fill] = accepted + offset;
+      push_bind(ways[0], PLAN_GAP);
+      wait_accepted();
+      check_accept(BIND, accepted, what);
+      check_last_beat(fill, accepted + offset, what);
+      wait_drained();
+      axi_last_edge.delete(fill);
+      expected = offset < 0 ? 2 : 1;
+      if (fetches_of(ways[0]) != expected)
+        fail($sformatf("%s: %0d AXI reads of the bind's handle, expected %0d", what, fetches_of(ways[0]), expected));
+      else if (offset == 0)
+        note($sformatf("%s: the install was ready in the bind's compare cycle and left its way alone", what));
+    end
+  endtask
+
+  // Bind that joins a fill while it is installed, with a second fill of the set queued behind that install
+  // Four handles bound one by one into an empty set sit in ways 0 to 3. The fill takes way 0, and hits on ways 1 and
+  // 2 leave way 0 the pseudo-LRU choice again, so the joining bind's hold alone keeps the second fill out of way 0
+  // until the bind has looked up again and hit.
+  task automatic hold_through_install();
+    key_t ways[$];
+    key_t fill;
+    key_t second;
+    longint accepted;
+    string what = "bind joining an install in progress";
+    int set = 10;
+    for (int i = 0; i < 4; i++) begin
+      ways.push_back(new_key(set, SHAPE_SHORT));
+      push_bind(ways[i]);
+      wait_drained();
+    end
+    fill = new_key(set, SHAPE_SHORT);
+    second = new_key(set, SHAPE_SHORT);
+    fetch_to_last_beat(fill, PREFETCH, what);
+    fetch_to_last_beat(second, PREFETCH, what);
+    accepted = accept_edge(PLAN_GAP);
+    axi_last_edge[fill] = accepted - 2;
+    axi_last_edge[second] = accepted;
+    push_bind(ways[1], PLAN_GAP);
+    push_bind(ways[2]);
+    push_bind(fill);
+    wait_accepted();
+    if (last_accept_cycle[BIND] != accepted + 2)
+      fail($sformatf("%s: binds accepted up to cycle %0d, planned up to %0d", what, last_accept_cycle[BIND], accepted + 2));
+    wait_drained();
+    axi_last_edge.delete(fill);
+    axi_last_edge.delete(second);
+    if (fetches_of(fill) != 1)
+      fail($sformatf("%s: %0d AXI reads of its handle, expected 1, because the install holds the way for the bind looked up next",
+                     what, fetches_of(fill)));
+    if (fetches_of(ways[1]) != 1 || fetches_of(ways[2]) != 1)
+      fail($sformatf("%s: the hits on ways 1 and 2 fetched their handles again", what));
   endtask
 
   task automatic test_deadlock();
@@ -2362,6 +2900,12 @@ module psc_tb;
     int set;
     int fetched;
     longint writes_before;
+
+    // Install ready as a bind compares, into sets that nothing else has used
+    note("install ready in the compare cycle of a hit");
+    set_axi_timing(100, 100, 2, 4);
+    install_start_at_lookup();
+    hold_through_install();
 
     set_axi_timing(100, 90, 2, 15);
 
@@ -2612,6 +3156,7 @@ module psc_tb;
       writes_sent[u] = 0;
       credits_taken[u] = 0;
       unit_writes_total[u] = 0;
+      column_writes[u] = 0;
     end
     config_reset();
     for (int r = 0; r < 4; r++)
