@@ -325,8 +325,8 @@ The sign-off's own proof of each stopped at its time limit without an answer, an
      - 19 of 20
      - 16, 91
 
-Mutant 6, a credit counter's return stuck off, was caught by a failure of test ``deadlock`` before and is now counted as a hang of test ``reset`` with seed 12.
-That run reports its first failure within 6,000 cycles but goes on to the watchdog, and the check stops it at its time limit.
+Mutant 6, a credit counter's return stuck off, was caught in each of the three runs of the check, by a failure of test ``deadlock`` before the new cases, and after them once as a hang of test ``reset`` with seed 12 and once by a failure of test ``reset`` with seed 4.
+Test ``reset`` with seed 12 reports its first failure within 6,000 cycles but goes on to the watchdog, and the check stops it at its time limit.
 
 The high halves of BINDS, HITS, MISSES and ERRORS, which this draw did not pick, are read only below their carry.
 Carrying BINDS and HITS takes 65,536 hit binds, about 400,000 cycles at six cycles each, and MISSES and ERRORS take as many fetches, over 1,000,000 cycles, which would multiply the time of the runs, so they were left out.
