@@ -1,9 +1,73 @@
 Integration notes
 =================
 
-These notes are for you when you place ``psc`` in a graphics engine.
+These notes are for you when you place ``psc`` in a graphics engine as a hard block.
 They cover what the engine top must provide and what it receives.
-The ports and their behaviour are specified in the interface document.
+The ports and their behaviour are specified in the interface document, and every figure below names the run that measured it (see the runs table).
+
+Views
+-----
+
+``make views`` builds every view from a clean checkout into ``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - ``psc.gds``
+     - Layout, with the cells' layouts merged. The SRAM macros are empty cells of their own name, so the top's merge must bring their layouts.
+   * - ``psc.lef``
+     - Abstract with the outline, the pins and the blockages on M1 to M9
+   * - ``psc_slow.lib``, ``psc_typical.lib``, ``psc_fast.lib``
+     - Timing models at SS, TT and FF, each written in a session with that corner alone, from the functional constraints without driving cells
+   * - ``psc.v``
+     - Final netlist, with the scan chains stitched
+   * - ``psc.spef``
+     - Parasitics of the final layout. The kit has one set of extraction rules, so this one file serves every corner.
+   * - ``psc.sdc``, ``psc_shift.sdc``
+     - Constraints of the functional and the shift mode as sign-off reads them, with the port budgets tied to a register of the final tree
+
+``make views-check`` compares each timing model with the flat layout at its corner, for a sample of 65 ports over every interface: setup and hold at the inputs, and clock to output at the outputs.
+It fails on a difference above 3 ps, which is under a third of the 10 ps hold uncertainty and above the 1 to 2 ps that the model's table lookup can add.
+In run R07 the largest difference was 2.12 ps at FF (1.92 ps at TT, 0.65 ps at SS), at the hold of ``unit_credit[4]``, where the model takes the hold of a register other than the worst one.
+The models leave out ``ring_rst_n`` and ``rst_n``, whose only bound is a maximum delay into a synchronizer, and they carry arcs of ``scan_en`` against ``ring_clk`` that the block treats as a crossing.
+
+Outline and pins
+----------------
+
+The die is 277.668 x 140.130 um and the core 274.860 x 137.430 um, 1.404 um inside the east and west edges and 1.350 um inside the north and south edges.
+The outline has been fixed since the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Pins
+   * - West
+     - ``cmd_*`` and ``rst_n`` in the upper half, ``ring_*``, ``ring_clk``, ``scan_*`` in the lower third
+   * - North
+     - ``clk`` at the middle, ``axi_*`` over the fill buffer
+   * - East
+     - ``unit_valid``, ``unit_offset``, ``unit_value`` and ``unit_credit``
+   * - South
+     - None
+
+Signal pins are on M4 and M5, and signals inside the block route on M2 to M7.
+Keep your wires on M8 and M9 off the block except for the supply.
+
+Supply
+------
+
+The block's VDD and VSS pins are its M9 straps: 1.6 um wide, in pairs 1.0 um apart, at a pitch of 10.8 um, running north to south.
+Below them, M8 straps of 1.0 um at the same pitch run east to west, and stacks of vias join M8 to the M5 and M6 straps over the cells and the macros.
+Connect the top's grid to the M9 straps, or drop bumps onto them, along their whole length.
+The macros draw the power that the sign-off limits state for them (2.0 mW for each data bank, 0.6 mW for each register file, 0.4 mW for each tag macro), on top of the cells' own.
+
+The static drop inside the block is 2.12% of the supply on the worst rail in run R07, with every M9 strap fed as a source.
+The drop of the top's grid up to the M9 straps adds to it.
 
 Clocks and resets
 -----------------
@@ -12,11 +76,41 @@ Clocks and resets
 Both must run while their reset is asserted, and each reset must stay asserted for at least four cycles of its clock.
 Resets take effect at the second edge of their clock, so the engine's fabric and units must not rely on ``axi_arvalid`` or ``unit_valid`` falling earlier than that.
 Reset the AXI fabric and the units with ``rst_n``, because a core reset drops outstanding reads and undelivered writes.
+After release, the readies rise at the third ``clk`` edge, and the ring node takes words again from the third ``ring_clk`` edge, where the ring master must restart with idle words.
+
+Insertion delay
+---------------
+
+The tree of ``clk`` starts at its pin on the north edge and reaches 7,154 flops and 32 SRAM clock pins.
+The figures are the rising arrival at each sink from the pin, with extracted parasitics, without derates and without a driving cell, from the final routed layout of run R07 (``make insertion``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - SS min / max / mean
+     - TT min / max / mean
+     - FF min / max / mean
+   * - ``clk``, flops
+     - 222.6 / 261.3 / 242.7 ps
+     - 164.4 / 195.8 / 181.2 ps
+     - 129.5 / 161.1 / 147.7 ps
+   * - ``clk``, SRAM clock pins
+     - 216.3 / 271.9 / 238.9 ps
+     - 159.2 / 203.9 / 177.5 ps
+     - 126.7 / 167.5 / 144.0 ps
+   * - ``ring_clk``, 57 flops
+     - 97.1 / 101.8 / 101.2 ps
+     - 73.6 / 78.2 / 77.6 ps
+     - 60.1 / 65.2 / 64.6 ps
+
+Balance the block's ``clk`` pin against your own registers with the mean over the flops at each corner, because the port budgets below count from that mean.
+The timing models hold the same latency in their arcs, so a top that is timed with them sees it without further settings.
 
 Timing
 ------
 
-The block is closed against these budgets outside it, measured from the mean clock arrival at its port registers.
+The block is closed against these budgets outside it, measured from the mean clock arrival at its registers.
 
 .. list-table::
    :header-rows: 1
@@ -31,27 +125,52 @@ The block is closed against these budgets outside it, measured from the mean clo
      - 515 ps
      - 515 ps
    * - ``unit_offset``, ``unit_value``, ``unit_valid``
-     - 
+     -
      - 470 ps
    * - ``unit_credit``
      - 420 ps
-     - 
+     -
    * - ``ring_*``
      - 1.8 ns
      - 1.8 ns
 
 Every port is driven from or into a flop behind at most the reset gate and a buffer.
-The insertion delay measured at the ``clk`` pin is given with the timing model, so that you can balance the block against its neighbours.
+
+The hold slack inside the block is 9.0 ps at FF in run R07, and every one of the ten worst endpoints is a scan path between neighbouring flops of a chain.
+Paths that start or end at a port keep at least 13.5 ps at FF.
+Flat timing of a top is 4 to 6 ps worse in hold than the block alone, so you can count on about 3 ps inside the block and about 7 ps at its ports.
+A top that adds its own clock skew to the ports must keep it under that.
+
+Scan
+----
+
+The block has eight chains, which enter on ``scan_in`` and leave on ``scan_out``.
+Chains 0 to 6 hold 1,021 or 1,022 flops of the ``clk`` domain each, and chain 7 holds the 55 flops of the ring node on ``ring_clk``.
+Chains 0 and 3 and chain 7 leave inverted, because the scan flops have only an inverted output.
+No chain ends on the first flop of a synchronizer.
+
+Shift runs at 200 MHz on both clocks with ``scan_en`` high, which also opens every clock gate.
+``scan_en`` and the scan inputs are timed against ``clk`` (``scan_in[7]`` against ``ring_clk``) with up to 1 ns after the edge, and the scan outputs have the same budget before the next edge.
+Hold ``scan_en`` low in functional mode, where sign-off treats it as a constant.
 
 Ring
 ----
 
 The block is one node of the register ring.
-Give it a hop count, keep six idle words after every data word, and expect a read to return zero when the core is in reset or the node is still busy.
+Every word passes through one register of the node, so the hop costs one ring cycle.
+Give the node a hop count, keep six idle words after every data word, and expect a read to return zero when the core is in reset or the node is still busy.
 
-Physical
---------
+Power
+-----
 
-The outline is a 2:1 rectangle with the command and ring pins on the west edge, the AXI pins on the north edge over the fill buffer, ``clk`` at the middle of the north edge and the unit buses on the east edge.
-Signals use M1 to M7.
-The supply mesh is on M8 and M9, and the engine top connects to it there.
+``make power`` rebuilds the gate-level activity of the testbench's workload run on the final netlist and reads the power of the standard cells at TT with extracted parasitics.
+The run prints the windows that it measures as ``FIGURE`` lines: sustained hit binds from ``sustained_start_ns`` to ``sustained_end_ns``, and an idle block with its clocks running from ``idle_start_ns`` to ``idle_end_ns``.
+In run R07 the idle block drew 0.959 mW against 30.020 mW sustained, 3.19%.
+The macros' power is not part of these figures.
+
+Estimates
+---------
+
+The SRAM macros have only a typical timing view, which the constraints derate by 10% at every corner.
+Every path into or out of a macro, the insertion delay at the SRAM clock pins and the timing models' arcs that pass through a macro are therefore estimates.
+The static drop rests on the macros' stated power rather than on a measured one, and is an estimate too.

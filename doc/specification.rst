@@ -461,3 +461,4 @@ RTL freeze
 
 The RTL was frozen at commit 66c2e97, after the first whole sign-off run on the routed layout called for no RTL change.
 A later change of the RTL needs a reason from a report, a review or a failing test, and names it in its commit.
+The write bypass of the image store queues (review finding L-1) was such a change, and the RTL was frozen again at commit 1c8d1b0, after the testbench, coverage and mutant check passed on it.
