@@ -31,7 +31,7 @@ Views
 
 ``make views-check`` compares each timing model with the flat layout at its corner, for a sample of 65 ports over every interface: setup and hold at the inputs, and clock to output at the outputs.
 It fails on a difference above 3 ps, which is under a third of the 10 ps hold uncertainty and above the 1 to 2 ps that the model's table lookup can add.
-In run R07 the largest difference was 2.12 ps at FF (1.92 ps at TT, 0.65 ps at SS), at the hold of ``unit_credit[4]``, where the model takes the hold of a register other than the worst one.
+In run R09 the largest difference was 2.12 ps at FF (1.92 ps at TT, 0.65 ps at SS), at the hold of ``unit_credit[4]``, where the model takes the hold of a register other than the worst one.
 The models leave out ``ring_rst_n`` and ``rst_n``, whose only bound is a maximum delay into a synchronizer, and they carry arcs of ``scan_en`` against ``ring_clk`` that the block treats as a crossing.
 
 Outline and pins
@@ -66,7 +66,7 @@ Below them, M8 straps of 1.0 um at the same pitch run east to west, and stacks o
 Connect the top's grid to the M9 straps, or drop bumps onto them, along their whole length.
 The macros draw the power that the sign-off limits state for them (2.0 mW for each data bank, 0.6 mW for each register file, 0.4 mW for each tag macro), on top of the cells' own.
 
-The static drop inside the block is 2.12% of the supply on the worst rail in run R07, with every M9 strap fed as a source.
+The static drop inside the block is 2.12% of the supply on the worst rail in run R09, with every M9 strap fed as a source.
 The drop of the top's grid up to the M9 straps adds to it.
 
 Clocks and resets
@@ -82,7 +82,7 @@ Insertion delay
 ---------------
 
 The tree of ``clk`` starts at its pin on the north edge and reaches 7,154 flops and 32 SRAM clock pins.
-The figures are the rising arrival at each sink from the pin, with extracted parasitics, without derates and without a driving cell, from the final routed layout of run R07 (``make insertion``).
+The figures are the rising arrival at each sink from the pin, with extracted parasitics, without derates and without a driving cell, from the final routed layout of run R09 (``make insertion``).
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +136,9 @@ The block is closed against these budgets outside it, measured from the mean clo
 
 Every port is driven from or into a flop behind at most the reset gate and a buffer.
 
-The hold slack inside the block is 9.0 ps at FF in run R07, and every one of the ten worst endpoints is a scan path between neighbouring flops of a chain.
+The hold slack inside the block is 8.7 ps at FF in the sign-off of run R09 (9.0 ps in the project's hold report), and every one of the ten worst endpoints is a scan path between neighbouring flops of a chain.
 Paths that start or end at a port keep at least 13.5 ps at FF.
-Flat timing of a top is 4 to 6 ps worse in hold than the block alone, so you can count on about 3 ps inside the block and about 7 ps at its ports.
+Flat timing of a top can read hold 4 to 6 ps worse than the block alone, so count on about 3 ps inside the block and about 7 ps at its ports.
 A top that adds its own clock skew to the ports must keep it under that.
 
 Scan
@@ -165,7 +165,7 @@ Power
 
 ``make power`` rebuilds the gate-level activity of the testbench's workload run on the final netlist and reads the power of the standard cells at TT with extracted parasitics.
 The run prints the windows that it measures as ``FIGURE`` lines: sustained hit binds from ``sustained_start_ns`` to ``sustained_end_ns``, and an idle block with its clocks running from ``idle_start_ns`` to ``idle_end_ns``.
-In run R07 the idle block drew 0.959 mW against 30.020 mW sustained, 3.19%.
+In run R09 the idle block drew 0.959 mW against 30.020 mW sustained, 3.19%.
 The macros' power is not part of these figures.
 
 Estimates

@@ -111,3 +111,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 7,926
      - 58,143
      - ``r08_sram_clock_trial.rst``
+   * - R09
+     - 1ef5ef4
+     - release sign-off
+     - +49.9
+     - 0
+     - +8.7
+     - 221
+     - 0
+     - 7,879
+     - 57,891
+     - ``r09_release.rst``

@@ -5,18 +5,17 @@ psc,bench_idle_end_ns,14186.2
 psc,bench_idle_start_ns,11843.7
 psc,bench_lanes,6
 psc,bench_sustained_end_ns,11843.7
-psc,bench_sustained_start_ns,3577.5
-psc,bind_lane_cycles,66
-psc,cell_area_um2,7619.83
+psc,bench_sustained_start_ns,3575.6
+psc,cell_area_um2,7878.59
 psc,core_area_um2,37774
 psc,die_area_um2,38909.6
 psc,excepted_endpoints,767
 psc,exceptions,20
-psc,hold_slack_ns,0.00863
+psc,hold_slack_ns,0.00868
 psc,max_delays_ns,1.387
 psc,period_ns,0.937
-psc,power_mw,104.508
-psc,setup_slack_ns,0.066189
-psc,synth_cells,44801
-psc,timed_endpoints,33518
-psc,wire_length_um,598185
+psc,power_mw,105.19
+psc,setup_slack_ns,0.049947
+psc,synth_cells,46466
+psc,timed_endpoints,33522
+psc,wire_length_um,634159

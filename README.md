@@ -6,42 +6,53 @@ It is one flat block on ASAP7 with a 1.067 GHz core clock, a 250 MHz register ri
 
 <img src="doc/psc_layout.png" width="480" alt="Layout of psc">
 
-The picture is the routed layout of run R07 (data banks along the south edge, tags and aligner above them, fill buffer under the AXI pins, image store on the east edge), drawn by `make picture` from the final DEF.
+The picture is the routed layout of run R09, the release sign-off (data banks along the south edge, tags and aligner above them, fill buffer under the AXI pins, image store on the east edge), drawn by `make picture` from the final DEF.
 
-**Status: not signed off.** Run R07, the last whole sign-off, passed every design check and failed only the comparison with the figures recorded from R06.
+**Status: signed off, release 1.0.** Run R09 gave `SIGNOFF PASS` for `psc` with every own check passing, and `signoff run --release` passed on its build.
 
 ## Targets and results
 
-Run R07 is the whole sign-off of commit 10c36b7 by `make signoff` (runs/r07_hit_latency_signoff.rst).
-Its verdict was `SIGNOFF FAIL psc (not signed off): 27 passed; failed: record`.
+Run R09 is the whole sign-off of commit 1ef5ef4 by `make signoff SIGNOFF_FLAGS=--record` (runs/r09_release.rst).
+Its verdict was `SIGNOFF PASS psc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the own checks passed, 20 of 20.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, both modes | slack >= 0 at 937 ps | +49.9 ps (sign-off) | R07 | 10c36b7 |
-| Hold at SS and FF, both modes | slack >= 0 | +8.7 ps at FF (sign-off) | R07 | 10c36b7 |
-| Hit latency, accepted handle to the first write at an image store macro | <= 7 cycles | 7 cycles into an idle block; 17 for the second of two binds on consecutive edges (own check) | R07 | 10c36b7 |
-| Sustained hit binds at six lanes | <= 11 cycles, `bench_lanes` = 6 | 11.00 cycles a bind, 6 lanes (sign-off) | R07 | 10c36b7 |
-| Die area, fixed at the freeze | <= 38,910 um2 | 38,909.6 um2, 277.668 x 140.130 um (sign-off) | R07 | 10c36b7 |
-| Utilization in the fixed outline | 53% at the freeze | 53.63% (own check) | R07 | 10c36b7 |
-| Clock skew, flops and 32 SRAM clock pins | <= 80 ps | 69.0 ps at SS (own check); 32.3 ps over registers (sign-off) | R07 | 10c36b7 |
-| Insertion delay at the clock pin | <= 350 ps | 284.3 ps at SS with the port's driver (own check); 271.9 ps without it (insertion report) | R07 | 10c36b7 |
-| Hold buffers, share of cell area | < 10% | 3.25% (own check) | R07 | 10c36b7 |
-| SLVT, share of cells | <= 25% | 2.3% (own check) | R07 | 10c36b7 |
-| Idle standard-cell power, share of sustained | <= 15% | 3.19%, 0.959 of 30.020 mW (own check, gate-level activity of the workload run, TT) | R07 | 10c36b7 |
-| Static IR drop per rail | <= 3% | 2.12% (sign-off) | R07 | 10c36b7 |
-| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS and routing clean (sign-off) | R07 | 10c36b7 |
-| Cells | about 50,000 | 46,466 synthesized, 57,891 placed and routed | R07 | 10c36b7 |
+| Setup at SS with 5% OCV, both modes | slack >= 0 at 937 ps | +49.9 ps (sign-off) | R09 | 1ef5ef4 |
+| Hold at SS and FF, both modes | slack >= 0 | +8.7 ps at FF (sign-off) | R09 | 1ef5ef4 |
+| Hit latency, accepted handle to the first write at an image store macro | <= 7 cycles | 7 cycles into an idle block; 17 for the second of two binds on consecutive edges (own check) | R09 | 1ef5ef4 |
+| Sustained hit binds at six lanes | <= 11 cycles, `bench_lanes` = 6 | 11.00 cycles a bind, 6 lanes (sign-off) | R09 | 1ef5ef4 |
+| Die area, fixed at the freeze | <= 38,910 um2 | 38,909.6 um2, 277.668 x 140.130 um (sign-off) | R09 | 1ef5ef4 |
+| Utilization in the fixed outline | 53% at the freeze | 53.63% (own check) | R09 | 1ef5ef4 |
+| Clock skew, flops and 32 SRAM clock pins | <= 80 ps | 69.0 ps at SS (own check); 32.3 ps over registers (sign-off) | R09 | 1ef5ef4 |
+| Insertion delay at the clock pin | <= 350 ps | 284.3 ps at SS with the port's driver (own check); 271.9 ps without it (insertion report) | R09 | 1ef5ef4 |
+| Insertion delay at `clk`, min / max / mean over flops and SRAM pins, no driver | given to the top | SS 216.3 / 271.9 / 242.7 ps, TT 159.2 / 203.9 / 181.1 ps, FF 126.7 / 167.5 / 147.7 ps (insertion report) | R09 | 1ef5ef4 |
+| Insertion delay at `ring_clk`, min / max / mean over 57 flops | given to the top | SS 97.1 / 101.8 / 101.2 ps, TT 73.6 / 78.2 / 77.6 ps, FF 60.1 / 65.2 / 64.6 ps (insertion report) | R09 | 1ef5ef4 |
+| Timing models against the flat layout, 65 ports | <= 3 ps | 0.65 ps at SS, 1.92 ps at TT, 2.12 ps at FF (own check) | R09 | 1ef5ef4 |
+| Hold buffers, share of cell area | < 10% | 3.25% (own check) | R09 | 1ef5ef4 |
+| SLVT, share of cells | <= 25% | 2.3% (own check) | R09 | 1ef5ef4 |
+| Idle standard-cell power, share of sustained | <= 15% | 3.19%, 0.959 of 30.020 mW (own check, gate-level activity of the workload run, TT) | R09 | 1ef5ef4 |
+| Static IR drop per rail | <= 3% | 2.12% (sign-off) | R09 | 1ef5ef4 |
+| Testbench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 99.6% and 99.5%, 29 of 30 and 19 of 20 (sign-off) | R09 | 1ef5ef4 |
+| Scan shift and reset | every chain shifts, no control output unknown after reset | 8 of 8 chains, none unknown (own checks) | R09 | 1ef5ef4 |
+| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS and routing clean (sign-off) | R09 | 1ef5ef4 |
+| Cells | about 50,000 | 46,466 synthesized, 57,891 placed and routed | R09 | 1ef5ef4 |
 
 Every figure through the SRAM macros rests on their typical-only views with a 10% derate, and the IR drop on the macros' stated power, so these are estimates.
 
-## What is closed and what is open
+## Release 1.0
 
-The RTL was frozen again at commit 1c8d1b0, whose image store writes the first lane of an empty queue straight into its macro.
-The testbench's twelve runs, coverage and the mutant check pass on it, with 29 of 30 and 19 of 20 mutants caught.
-Every sign-off check of R07 passed but the record, and `signoff/pending` is empty.
+Release 1.0 is the commit tagged `v1.0`.
+Its sign-off, run R09, was made on a clean checkout of commit 1ef5ef4, and the tagged commit adds to it only the records of that run: this README, runs/, and the run's name in the integration notes.
+R09 ran every stage from synthesis to GDS, the hand-off views, the whole sign-off in both modes at every corner, and the own checks, and `signoff run signoff/psc.toml --release` then passed on its build.
+The RTL was frozen again at commit 1c8d1b0, whose image store writes the first lane of an empty queue straight into its macro, and `signoff/pending` is empty.
 
-Weaknesses that are listed but not failing stand in the review table and in the run records.
-The hold slack at FF is 8.7 ps, the hit latency has no spare stage, two clock-gate enables stuck on survive the mutant check, and the RTL lets an install finish in a lookup's compare cycle, where the specification's rule says it never does (the bind then looks up again).
+These weaknesses are listed and do not fail:
+
+- The hold slack at FF is 8.7 ps, all of it on scan paths between neighbouring flops, and a top's flat timing can take 4 to 6 ps of it (integration notes, Timing).
+- The hit latency of seven cycles has no spare stage.
+- Two clock-gate enables stuck on survive the mutant check, because no run can tell them apart at the ports (review table, Mutant survivors).
+- The RTL lets an install finish in a lookup's compare cycle, where the specification's rule for row M-5 says it never does. The bind then looks up again and hits, which the directed case shows.
+- Every figure through the SRAM macros, and the static drop, rests on their typical-only views and stated power, so these are estimates.
 
 ## Using the repository
 
