@@ -122,3 +122,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 7,879
      - 57,891
      - ``r09_release.rst``
+   * - R10
+     - 6c396d7 (``v1.0``)
+     - release sign-off, repeated
+     - +49.9
+     - 0
+     - +8.7
+     - 221
+     - 0
+     - 7,879
+     - 57,891
+     - ``r10_release_repeat.rst``
