@@ -12,6 +12,7 @@ OWN_TIMEOUT = 900
 OWN_FLOW     ?= $(FLOW_BUILD)
 OWN_RESULTS  ?= $(OWN_FLOW)/results/asap7/psc/base
 OWN_REPORTS  ?= $(OWN_FLOW)/reports/asap7/psc/base
+OWN_LOGS     ?= $(OWN_FLOW)/logs/asap7/psc/base
 OWN_PLACED   ?= $(OWN_RESULTS)/3_place.odb
 OWN_LATER    = $(wildcard $(OWN_RESULTS)/4_cts.odb $(OWN_RESULTS)/5_route.odb $(OWN_RESULTS)/6_final.odb)
 OWN_DB       ?= $(lastword $(OWN_PLACED) $(OWN_LATER))
@@ -48,7 +49,8 @@ OWN_SIM_RUN = env SIM_THREADS=$(OWN_THREADS) SIM_TIMEOUT=$(OWN_TIMEOUT) $(SIM_RU
 
 .PHONY: own-checks own-scan-shift own-scan-shift-bad own-reset-x own-reset-x-bad own-utilization own-utilization-bad \
         own-clock-tree own-clock-tree-bad own-hold-buffers own-hold-buffers-bad own-slvt own-slvt-bad \
-        own-idle-power own-idle-power-bad own-floorplan-bad own-hit-latency own-hit-latency-bad
+        own-idle-power own-idle-power-bad own-floorplan-bad own-hit-latency own-hit-latency-bad \
+        report-hold report-clock-sinks report-congestion report-congestion-bad
 
 # Run a check on its bad input, and pass only if it fails there with every line of the expected messages
 # $(1) command, $(2) log, $(3) file of expected lines
@@ -263,3 +265,35 @@ report-clock-sinks:
 	  $(OWN_PNR) scripts/report_clock_sinks.tcl > $(OWN)/reports/clock_sinks.log 2>&1 \
 	  || { tail $(OWN)/reports/clock_sinks.log; exit 1; }
 	@grep '^sinks:' $(OWN)/reports/clock_sinks.log
+
+# Global route overflow by region and unit, with a heat map over the die
+# The markers are those of the global route before repair, placed on the final DEF. Give OWN_CONGESTION_BEFORE, the
+# flow folder of an earlier run, to set its overflow beside this one's, and name both runs in the labels.
+OWN_CONGESTION_BEFORE       ?=
+OWN_CONGESTION_LABEL        ?= layout
+OWN_CONGESTION_BEFORE_LABEL ?= before
+OWN_LEF_DIR            = $(FLOW_HOME)/platforms/asap7/lef
+OWN_CONGESTION_LEFS    = $(foreach vt,L SL,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                         $(foreach macro,$(OWN_MACROS),$(OWN_LEF_DIR)/$(macro).lef)
+own_before_files       = --before-markers $(1)/reports/asap7/psc/base/congestion.rpt \
+                         --before-def $(1)/results/asap7/psc/base/6_final.def \
+                         --before-log $(1)/logs/asap7/psc/base/5_1_grt.log --before-label $(OWN_CONGESTION_BEFORE_LABEL)
+
+# $(1) marker file, $(2) folder
+own_congestion = python3 scripts/report_congestion.py --markers $(1) --def $(OWN_RESULTS)/6_final.def \
+  --log $(OWN_LOGS)/5_1_grt.log --drc $(OWN_REPORTS)/5_route_drc.rpt-5.rpt --drc $(OWN_REPORTS)/5_route_drc.rpt \
+  $(foreach lef,$(OWN_CONGESTION_LEFS),--lef $(lef)) --label $(OWN_CONGESTION_LABEL) \
+  $(if $(OWN_CONGESTION_BEFORE),$(call own_before_files,$(OWN_CONGESTION_BEFORE))) --png $(2)/congestion.png
+
+report-congestion:
+	@mkdir -p $(OWN)/reports
+	$(call own_congestion,$(OWN_REPORTS)/congestion.rpt,$(OWN)/reports) > $(OWN)/reports/congestion.log 2>&1 \
+	  || { cat $(OWN)/reports/congestion.log; exit 1; }
+	@cat $(OWN)/reports/congestion.log
+
+# The bad input is the marker file cut off two lines into its second marker.
+report-congestion-bad:
+	@mkdir -p $(OWN)/congestion_bad
+	head -n 6 $(OWN_REPORTS)/congestion.rpt > $(OWN)/congestion_bad/congestion.rpt
+	$(call own_expect_failure,$(call own_congestion,$(OWN)/congestion_bad/congestion.rpt,$(OWN)/congestion_bad),\
+	  $(OWN)/congestion_bad/check.log,tests/cases/congestion/expected.txt)

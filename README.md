@@ -69,6 +69,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make own-checks` | the project's own checks of what the sign-off command does not measure |
 | `make views-check insertion power` | the timing views against the flat layout, the insertion delay by corner, and idle against sustained power |
 | `make report-hold report-clock-sinks` | the worst hold endpoints at FF by class, and the clock sinks that set the skew |
+| `make report-congestion` | the global route overflow by layer, region and unit, with a heat map over the die; `OWN_CONGESTION_BEFORE` sets an earlier run's flow folder beside it |
 
 `build/` holds every generated file and is never committed.
 
