@@ -133,3 +133,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 7,879
      - 57,891
      - ``r10_release_repeat.rst``
+   * - R11
+     - 0f1cbaa, on R09's build
+     - record of R09's global route, no new layout
+     - 
+     - 
+     - 
+     - 221 (102 in R06)
+     - 0
+     - 
+     - 
+     - ``r11_congestion.rst``
