@@ -3,7 +3,8 @@ Protocol models
 
 The cache protocol of ``psc`` is checked in two Murphi models, which Rumur turns into C checkers that visit every reachable state.
 The message model (``model/messages.m``) treats the units as agents that exchange messages.
-The pipeline model (``model/pipeline.m``) follows the lookup, miss and read path cycle by cycle, with every table that the protocol reads and writes.
+The pipeline model (``model/pipeline.m``) follows the lookup, miss and read path cycle by cycle, with every table that the protocol reads and writes, and with the RTL's stalls and retire state.
+A third check (``model/queue.c``) searches every way in which the image store's write queues can fill.
 Both models check the rules that the Interface document gives in its sections Ordering rules, Bind, prefetch and invalidate, and AXI4 read master, and the mechanism that the Specification gives in its sections Units, Hit pipeline and Cache protocol.
 
 Running the models
@@ -17,15 +18,16 @@ From the repository root, run:
    make -C model
 
 Each model is turned into C, compiled with ``-O2 -mcx16`` and run with four threads and a limit of 300 s.
-A line per model reports PASS or FAIL, and the target exits non-zero when a model reports an error, misses a cover, fails to build or is aborted at the limit.
+The queue search is compiled with ``-O2`` and run with the RTL's six lanes and queues of six entries.
+A line per model reports PASS or FAIL, and the target exits non-zero when a model reports an error, misses a cover, fails to build or is aborted at the limit, or when the queue search finds a full queue.
 Generated C, checkers and logs go to ``build/model/``.
 
 Two further targets are not part of the default run:
 
 * ``make -C model counterexamples`` runs each rule as first written (see Counterexamples) on one thread, so that Rumur reports the shortest trace, and checks that the expected error appears.
-  It takes about six and a half minutes.
+  It also runs the queue search with queues of five entries, which must find a full queue.
 * ``make -C model pipeline-liveness`` runs the pipeline model with the liveness property added, with a limit of 600 s.
-  It took 286 s, close to the limit of the default run, which is why the default run checks the pipeline for states without progress instead.
+  It took 519 s, over the limit of the default run, which is why the default run checks the pipeline for states without progress instead.
 
 Size
 ----
@@ -82,18 +84,24 @@ These runs used the models as checked in, on the 15-core development machine whi
      - 110 s
      - pass
    * - ``pipeline``
-     - 1,547,761
-     - 4,918,863
-     - 42 s
+     - 3,185,470
+     - 9,209,996
+     - 83 s
      - pass
    * - ``pipeline-liveness``
-     - 1,547,761
-     - 4,918,863
-     - 286 s
+     - 3,185,470
+     - 9,209,996
+     - 519 s
      - pass
+   * - ``queue``
+     - 19,857
+     - 
+     - 17 s
+     - pass, deepest queue 6 entries
 
-``make -C model`` took 3 min 39 s in all, generation and compilation included.
-Every cover of both models was reached, so the runs saw, among others, a marked fill awaited by a bind older than its invalidate, a fill waiting while every way was held, an error fill reaching its bind through a probe, two binds holding ways, and the next lookup overlapping the last pair.
+``make -C model`` took 4 min 29 s in all, generation and compilation included.
+Every cover of both models was reached, so the runs saw, among others, a marked fill awaited by a bind older than its invalidate, a fill waiting while every way was held, an error fill reaching its bind through a probe, two binds holding ways, the next lookup overlapping the last pair, a lookup that compares while an install of its handle may write its tag, and a bind looked up again after its entry retired.
+Before the pipeline model took the RTL's timing, it checked the first specification's waits, in which no entry was freed and no install finished while a lookup compared, and passed at 1,547,761 states.
 
 Checks
 ------
@@ -197,18 +205,22 @@ The clock rule then chooses whether a fill returns and with which version and er
      - The sampled tags are compared with the valid bits. A hit holds the way and lands pair 0 from the sample if the aligner register is free, or waits for it. A miss joins an entry of its handle (an unmarked one first, a marked one only if the bind is older than the invalidate) or takes a free entry. A bind failed by an error fill is presented as an empty pair.
 
 The tables are the valid bits, the tag words, the bank contents, the way holds, the miss entries with their marks, waiters and fills, the scoreboard with each bind's probe flag and link, the held invalidate, the lookup register with its samples, the prefetch probe register, the probe compare register and the aligner register.
-The tag port serves, in this order, an install's tag write, the lookup's address cycle, an invalidate taking effect, the prefetch probe and the oldest pending bind probe.
-Because an install waits while the lookup addresses and compares, the first two never meet.
+The tag port serves, in this order, the lookup's address cycle, an install's tag write, an invalidate taking effect, the prefetch probe and the oldest pending bind probe.
 A probe compares in the cycle after its sample.
 It links its bind to an entry that the bind may join, or takes a free entry when that leaves one free.
 At most one entry is allocated a cycle, the lookup before a probe.
 An install starts by clearing the victim's valid bit with its first beat and finishes by writing the tag and setting the valid bit, one install at a time.
-The stalls are those that the Specification states, and those that the counterexamples below add:
+An entry that ends, by that tag write, a discard or an error, retires for one cycle, in which nothing matches or joins it, and is free at the next edge.
+At that edge its waiter is loaded into the lookup register again, or presented as an empty pair after an error, and the binds linked to it are released or failed.
+A bind that joins an entry whose install has begun holds the install's way.
+The stalls are those of the RTL, as the Specification states them in its section Cache protocol:
 
-* installs wait while the lookup addresses the macros (E1 to E2) and while it compares (E2 to E3)
-* no entry is freed while the lookup compares or a bind's probe compares
+* an install does not start while the lookup compares (E2 to E3)
+* an install's tag write waits while the lookup addresses the macros (E1 to E2)
 * the aligner may stall for any number of cycles
 * the prefetch ready stays low while a prefetch waits for its probe
+
+An install may start while the lookup addresses the macros, since the compare sees the valid bit cleared, and the model allows it in the cycle after a hit too, where the RTL waits for the pseudo-LRU update, so the model covers more orders than the RTL takes.
 
 Counterexamples
 ---------------
@@ -235,24 +247,28 @@ Each trace below is to be run as a directed test in the top-level testbench, wit
      - Only the fill for the bind looked up next holds its way. Other fills install unheld.
    * - ``discard-in-compare``
      - pipeline
-     - A marked or error fill with no waiter is discarded in any cycle.
-     - No entry is freed in a cycle in which the lookup compares.
+     - A marked or error fill with no waiter is discarded in any cycle, and its entry is free at once.
+     - An entry that ends retires for one cycle, so a bind that joins it at that edge sees the end. The first specification kept every free out of the lookup's compare cycle instead.
    * - ``start-in-compare``
      - pipeline
      - An install may start in any cycle in which the lookup does not address the macros.
      - An install does not start in the lookup's compare cycle.
    * - ``finish-in-compare``
      - pipeline
-     - An install may finish in any cycle in which the lookup does not address the macros.
-     - An install does not finish in the lookup's compare cycle.
+     - An install may finish in any cycle in which the lookup does not address the macros, and its entry is free at once.
+     - An install's entry retires for one cycle after the tag write, so a bind that joins it at that edge looks up again. The first specification kept the tag write out of the lookup's compare cycle instead.
    * - ``finish-ignores-mark``
      - pipeline
      - Whether a fill is installed is decided when its install starts.
      - An install whose entry was marked since, with no older bind waiting, leaves the valid bit clear.
    * - ``free-in-probe-compare``
      - pipeline
-     - An entry may be freed in a cycle in which a bind's probe compares.
-     - No entry is freed in a cycle in which a bind's probe compares.
+     - An entry may be freed in a cycle in which a bind's probe compares, and is free at once.
+     - An entry that ends retires for one cycle, and a link made at that edge takes its outcome. The first specification kept every free out of a probe's compare cycle instead.
+   * - ``release-at-finish``
+     - pipeline
+     - The RTL's stalls, with an entry free at the edge at which it ends.
+     - The retire state.
 
 probe-when-held
    B0, B1 and B2 all bind X, and I of X is accepted between B1 and B2.
@@ -309,8 +325,15 @@ free-in-probe-compare
    The fill returns with an error at the edge at which B1's probe samples the tags.
    In the next cycle B1's probe links B1 to the entry, and at the same edge the error fill is discarded, B0 is given an empty pair, and the entry is freed.
    B1's link then names a free entry (error "every link names a busy entry of the bind's handle"), which a later fetch of another handle may take, so that B1 could be failed by another handle's error.
-   The Specification does not yet state this stall.
-   A bypass that keeps a probe from linking to an entry freed in the same cycle would do as well.
+   With the retire state the entry is still busy when B1's link arrives, and the link takes the error at once.
+
+release-at-finish
+   P of X is accepted, and I of X with B0 of X at the edge at which the prefetch's fetch is allocated, so the fetch counts as issued after I.
+   B1 of X follows, and the fill returns.
+   Its install starts while B0 addresses the macros, which the RTL allows, and clears way 0's valid bit, so B0 misses and joins the installing entry in its compare cycle.
+   At the same edge the tag write frees the entry without seeing the waiter (error "a waiting bind names a busy entry that waits for it").
+   This is the trace of ``finish-in-compare``, one edge shorter, and it is the case that the RTL meets.
+   In the RTL the entry retires at that edge instead, and B0 sees it retire, is looked up again and hits the way that the install held for it.
 
 Decisions
 ---------
@@ -318,7 +341,7 @@ Decisions
 The models had to settle these points, which the documents left open or which follow from the fixes above:
 
 * Only the bind looked up next waits for a fill. A probe links its bind to an entry without waiting for it, and the link is used only to deliver an error fill.
-* An error fill is discarded when it returns. The bind waiting at its lookup gets an empty pair at once, and every other linked bind is presented as an empty pair at its own lookup.
+* An error fill is discarded when it returns. Its entry retires, the bind waiting at its lookup gets an empty pair at the next edge, and every other linked bind is presented as an empty pair at its own lookup.
 * A fill with no waiter that finds every way held stays in the fill buffer, except a prefetch fill, which is dropped.
 * A bind joins an unmarked entry of its handle in preference to a marked one.
 * A bind held by an invalidate when it is accepted never probes, even after the invalidate has taken effect.
@@ -329,6 +352,23 @@ The models had to settle these points, which the documents left open or which fo
 * The victim is any unheld way, which covers the pseudo-LRU choice, and one install runs at a time.
 * One entry is allocated a cycle, the lookup's before a probe's, and a prefetch that loses is dropped.
 
+Write queue search
+------------------
+
+Each image store macro has a write queue of max(4, ``LANES``) entries, which writes its head into the macro in every cycle in which it holds an entry.
+The expander stalls when a lane cycle would put more writes into a queue than it has room for.
+Unit u's k-th write goes to macro (k + u) mod 8, so a unit reaches one macro at most once in any eight of its writes.
+The search follows one macro and, for each unit, the number of writes that the unit makes before its next write to that macro.
+It starts from an empty queue with the units in every alignment and tries every split of up to ``LANES`` writes over the units in each lane cycle.
+Real traffic is narrower, because each record of a block starts with a header that takes a lane and writes nothing, so the search covers more than the ports can drive.
+
+With six lanes and six entries no lane cycle finds its queue full, and the deepest queue holds six entries, reached when six units meet in the macro and the other two follow in the next lane cycle.
+The same result follows from counting.
+From the edge at which a queue was last empty, n lane cycles can bring it at most (6n + 56) / 8 writes, since each of the eight units brings one and every further one costs that unit eight writes, while the queue writes n of them.
+A full queue needs n + 7.
+With five entries the search finds the queue full at once, when six units meet in the macro, and this is its bad case in ``make -C model counterexamples``.
+At four lanes and four entries, the size at which review row DR-1 sized the queues, it finds the queue full in the second lane cycle.
+
 What the models leave out
 -------------------------
 
@@ -336,7 +376,7 @@ What the models leave out
 * A full scoreboard (eight binds) and two held invalidates, so ``cmd_bind_ready`` and ``cmd_inv_ready`` falling, and the order between two invalidates, are unchecked.
 * Beats. A fill is one event, and beats of different IDs interleaving is not modelled.
 * The read address channel's ready, which is taken as always high.
-* The second lookup that the Specification gives a bind whose fill was installed for it. The model lets the install hand the held way straight to the bind.
+* The cycle after a hit, in which the RTL starts no install while the pseudo-LRU bits are updated. The model lets an install start there.
 * Resets, the enable and prefetch enable bits, the error counter, the expander, image store, drain and ring.
 * Memory changed without an invalidate.
 * Livelock in the pipeline model, except in the optional ``pipeline-liveness`` run.

@@ -19,7 +19,7 @@ LIMIT_pipeline-liveness := 600
 
 .PHONY: all $(MODELS) pipeline-liveness counterexamples clean
 
-all: $(MODELS:%=$(BUILD)/%.status)
+all: $(MODELS:%=$(BUILD)/%.status) $(BUILD)/queue.status
 	@echo "models: $$(cat $^ | grep -c PASS) passed, $$(cat $^ | grep -c FAIL) failed"
 	@! grep -q FAIL $^
 
@@ -59,9 +59,41 @@ $(BUILD)/%.status: FORCE
 	  echo "model $*: PASS ($$states in $$seconds s)" | tee $@; \
 	fi
 
+# Image store write queue: every alignment of the eight units' ring positions against one macro, from an empty queue
+# LANES and DEPTH are those of the RTL (LANES = 6, a queue of max(4, LANES) entries).
+QUEUE_LANES ?= 6
+QUEUE_DEPTH ?= 6
+
+$(BUILD)/queue: $(MODEL_DIR)queue.c
+	@mkdir -p $(BUILD)
+	@$(CC) -O2 -Wall -o $@ $<
+
+.PHONY: queue
+queue: $(BUILD)/queue.status
+	@! grep -q FAIL $<
+
+$(BUILD)/queue.status: $(BUILD)/queue FORCE
+	@rm -f $@
+	@echo "model queue: $(QUEUE_LANES) lanes, depth $(QUEUE_DEPTH), at most $(LIMIT) s"
+	@timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) $(QUEUE_DEPTH) > $(BUILD)/queue.log 2>&1; rc=$$?; \
+	if [ $$rc -eq 0 ] && grep -q 'NEVER FULL' $(BUILD)/queue.log; then \
+	  echo "model queue: PASS ($$(grep -o '[0-9]* states reached, deepest queue count [0-9]*' $(BUILD)/queue.log))" | tee $@; \
+	else \
+	  echo "model queue: FAIL (exit code $$rc, see $(BUILD)/queue.log)" | tee $@; \
+	fi
+
 # Rules as first written, each expected to give its counterexample
+# The pipeline's first five variants start from the first specification's waits (WAITS), where an entry is free at the
+# edge at which it ends, and undo one rule each. release-at-finish keeps the RTL's tag write, which may meet a lookup's
+# compare, but frees the entry at that edge.
 VARIANTS := probe-when-held hold-for-any-waiter discard-in-compare \
-            start-in-compare finish-in-compare finish-ignores-mark free-in-probe-compare
+            start-in-compare finish-in-compare finish-ignores-mark free-in-probe-compare release-at-finish
+
+WAITS := s/^  RELEASE_AT_RETIRE: true;/  RELEASE_AT_RETIRE: false;/; \
+         s/^  START_WAITS_FOR_ADDRESS: false;/  START_WAITS_FOR_ADDRESS: true;/; \
+         s/^  DISCARD_WAITS_FOR_COMPARE: false;/  DISCARD_WAITS_FOR_COMPARE: true;/; \
+         s/^  FINISH_WAITS_FOR_COMPARE: false;/  FINISH_WAITS_FOR_COMPARE: true;/; \
+         s/^  FREE_WAITS_FOR_PROBE: false;/  FREE_WAITS_FOR_PROBE: true;/
 
 probe-when-held_MODEL := messages
 probe-when-held_EDIT := s/^  PROBE_WHEN_HELD: false;/  PROBE_WHEN_HELD: true;/; s/^  PROBE_KEEPS_LAST_ENTRY: true;/  PROBE_KEEPS_LAST_ENTRY: false;/
@@ -72,26 +104,30 @@ hold-for-any-waiter_EDIT := s/^  HOLD_FOR_NEXT_ONLY: true;/  HOLD_FOR_NEXT_ONLY:
 hold-for-any-waiter_EXPECT := deadlock
 
 discard-in-compare_MODEL := pipeline
-discard-in-compare_EDIT := s/^  DISCARD_WAITS_FOR_COMPARE: true;/  DISCARD_WAITS_FOR_COMPARE: false;/
+discard-in-compare_EDIT := $(WAITS); s/^  DISCARD_WAITS_FOR_COMPARE: true;/  DISCARD_WAITS_FOR_COMPARE: false;/
 discard-in-compare_EXPECT := a waiting bind names a busy entry
 
 start-in-compare_MODEL := pipeline
-start-in-compare_EDIT := s/^  START_WAITS_FOR_COMPARE: true;/  START_WAITS_FOR_COMPARE: false;/
+start-in-compare_EDIT := $(WAITS); s/^  START_WAITS_FOR_COMPARE: true;/  START_WAITS_FOR_COMPARE: false;/
 start-in-compare_EXPECT := way rewritten while its bind reads
 
 finish-in-compare_MODEL := pipeline
-finish-in-compare_EDIT := s/^  FINISH_WAITS_FOR_COMPARE: true;/  FINISH_WAITS_FOR_COMPARE: false;/
+finish-in-compare_EDIT := $(WAITS); s/^  FINISH_WAITS_FOR_COMPARE: true;/  FINISH_WAITS_FOR_COMPARE: false;/
 finish-in-compare_EXPECT := a waiting bind names a busy entry
 
 finish-ignores-mark_MODEL := pipeline
-finish-ignores-mark_EDIT := s/^  FINISH_CHECKS_MARK: true;/  FINISH_CHECKS_MARK: false;/
+finish-ignores-mark_EDIT := $(WAITS); s/^  FINISH_CHECKS_MARK: true;/  FINISH_CHECKS_MARK: false;/
 finish-ignores-mark_EXPECT := bind reads memory older than its invalidate
 
 free-in-probe-compare_MODEL := pipeline
-free-in-probe-compare_EDIT := s/^  FREE_WAITS_FOR_PROBE: true;/  FREE_WAITS_FOR_PROBE: false;/
+free-in-probe-compare_EDIT := $(WAITS); s/^  FREE_WAITS_FOR_PROBE: true;/  FREE_WAITS_FOR_PROBE: false;/
 free-in-probe-compare_EXPECT := every link names a busy entry
 
-counterexamples: $(VARIANTS:%=$(BUILD)/variants/%.status)
+release-at-finish_MODEL := pipeline
+release-at-finish_EDIT := s/^  RELEASE_AT_RETIRE: true;/  RELEASE_AT_RETIRE: false;/; s/^  DISCARD_WAITS_FOR_COMPARE: false;/  DISCARD_WAITS_FOR_COMPARE: true;/; s/^  FREE_WAITS_FOR_PROBE: false;/  FREE_WAITS_FOR_PROBE: true;/
+release-at-finish_EXPECT := a waiting bind names a busy entry
+
+counterexamples: $(VARIANTS:%=$(BUILD)/variants/%.status) $(BUILD)/variants/queue-depth-5.status
 	@echo "counterexamples: $$(cat $^ | grep -c REPRODUCED) reproduced, $$(cat $^ | grep -c MISSING) missing"
 	@! grep -q MISSING $^
 
@@ -112,6 +148,18 @@ $(BUILD)/variants/%.status: FORCE
 	  echo "variant $*: REPRODUCED ($($*_EXPECT), trace in $(BUILD)/variants/$*.log)" | tee $@; \
 	else \
 	  echo "variant $*: MISSING (expected: $($*_EXPECT))" | tee $@; \
+	fi
+
+# A queue one entry shallower fills, which shows that the search finds a full queue
+$(BUILD)/variants/queue-depth-5.status: $(BUILD)/queue FORCE
+	@mkdir -p $(BUILD)/variants
+	@rm -f $@
+	@echo "variant queue-depth-5: checking the write queue with 5 entries"
+	@timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) 5 > $(BUILD)/variants/queue-depth-5.log 2>&1; \
+	if grep -q 'FULL (a lane cycle finds the queue full)' $(BUILD)/variants/queue-depth-5.log; then \
+	  echo "variant queue-depth-5: REPRODUCED (a lane cycle finds the queue full, trace in $(BUILD)/variants/queue-depth-5.log)" | tee $@; \
+	else \
+	  echo "variant queue-depth-5: MISSING (expected: a full queue)" | tee $@; \
 	fi
 
 FORCE:

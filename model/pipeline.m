@@ -9,12 +9,14 @@ const
   INVALIDATES: 1;
   PAIRS: 2;
 
-  -- Set to false to run the pipeline as first written and see its counterexamples.
-  DISCARD_WAITS_FOR_COMPARE: true;
+  -- The RTL's rules. The Makefile edits these to run the rules as first written and see their counterexamples.
+  RELEASE_AT_RETIRE: true;
+  START_WAITS_FOR_ADDRESS: false;
+  DISCARD_WAITS_FOR_COMPARE: false;
   START_WAITS_FOR_COMPARE: true;
-  FINISH_WAITS_FOR_COMPARE: true;
+  FINISH_WAITS_FOR_COMPARE: false;
   FINISH_CHECKS_MARK: true;
-  FREE_WAITS_FOR_PROBE: true;
+  FREE_WAITS_FOR_PROBE: false;
 
 type
   Handle: scalarset(HANDLES);
@@ -56,7 +58,7 @@ type
     holder: array [BindId] of boolean;
   end;
 
-  EntryState: enum { E_FREE, E_FETCH, E_RETURNED, E_INSTALL };
+  EntryState: enum { E_FREE, E_FETCH, E_RETURNED, E_INSTALL, E_RETIRE };
   EntryKind: enum { K_PROBE, K_PREFETCH, K_BIND };
 
   MissEntry: record
@@ -178,17 +180,23 @@ begin
   return n;
 end;
 
+-- An entry that retires is no longer matched or joined.
+function Live(s: EntryState): boolean;
+begin
+  return s != E_FREE & s != E_RETIRE;
+end;
+
 function AnyEntryFor(h: Handle): boolean;
 begin
   return exists e: Entry do
-    now.entries[e].state != E_FREE & now.entries[e].handle = h
+    Live(now.entries[e].state) & now.entries[e].handle = h
   end;
 end;
 
 -- A bind older than the invalidate may still join a fetch that the invalidate marked.
 function MayJoin(e: Entry; b: BindId; h: Handle): boolean;
 begin
-  return now.entries[e].state != E_FREE
+  return Live(now.entries[e].state)
        & now.entries[e].handle = h
        & (!now.entries[e].marked | b < now.inv.before);
 end;
@@ -219,7 +227,7 @@ end;
 -- The lookup's address cycle reads every tag macro and data bank, so installs wait.
 function StartBlocked(): boolean;
 begin
-  return now.lookup.stage = L_ADDRESS
+  return (START_WAITS_FOR_ADDRESS & now.lookup.stage = L_ADDRESS)
        | (START_WAITS_FOR_COMPARE & now.lookup.stage = L_COMPARE);
 end;
 
@@ -327,6 +335,36 @@ begin
   end;
   undefine n.entries[e];
   n.entries[e].state := E_FREE;
+end;
+
+-- Release entry e, at once or one edge later through its retire state.
+procedure Release(var n: Block; e: Entry; failing: boolean);
+begin
+  if RELEASE_AT_RETIRE then
+    n.entries[e].state := E_RETIRE;
+  else
+    FreeEntry(n, e, failing);
+  end;
+end;
+
+-- Free a retiring entry. Its waiter looks up again, or is presented as an empty pair after an error fill.
+procedure Retire(var n: Block; e: Entry);
+var b: BindId;
+begin
+  if now.entries[e].waiting then
+    b := now.entries[e].waiter;
+    if now.entries[e].failed then
+      n.binds[b].state := B_EMPTY;
+    else
+      n.binds[b].state := B_LOOKUP;
+      n.lookup.stage := L_ADDRESS;
+      n.lookup.bind := b;
+    end;
+  end;
+  FreeEntry(n, e, now.entries[e].failed);
+  if now.entries[e].waiting & now.entries[e].failed then
+    n.binds[b].failed := false;
+  end;
 end;
 
 -- Flag every bind that reads or will read way w when w is rewritten or removed.
@@ -451,6 +489,13 @@ begin
     n.entries[fe].failed := bad;
   end;
 
+  -- free the entries that retire
+  for e: Entry do
+    if now.entries[e].state = E_RETIRE then
+      Retire(n, e);
+    end;
+  end;
+
   -- take the aligner pair, end the bind or read its next pair
   alignerFree := !now.aligner.valid;
   if now.aligner.valid & take then
@@ -512,6 +557,11 @@ begin
     if hits > 1 then
       error "lookup hits two copies of one handle";
     end;
+    if RELEASE_AT_RETIRE then
+      for x: Way do
+        n.ways[x].holder[b] := false;
+      end;
+    end;
     if now.binds[b].failed then
       n.binds[b].state := B_EMPTY;
     elsif hits = 1 then
@@ -538,6 +588,9 @@ begin
           n.entries[e].waiter := b;
           n.binds[b].state := B_WAIT;
           Link(n, b, e);
+          if RELEASE_AT_RETIRE & now.entries[e].state = E_INSTALL then
+            n.ways[now.entries[e].way].holder[b] := true;
+          end;
         end;
       end;
       if !joined then
@@ -622,18 +675,22 @@ begin
   for e: Entry do
     if now.entries[e].state = E_RETURNED & !DiscardBlocked() then
       if now.entries[e].failed then
-        if now.entries[e].waiting then
-          n.binds[now.entries[e].waiter].state := B_EMPTY;
-        end;
-        FreeEntry(n, e, true);
-        if now.entries[e].waiting then
-          n.binds[now.entries[e].waiter].failed := false;
+        if RELEASE_AT_RETIRE then
+          Release(n, e, true);
+        else
+          if now.entries[e].waiting then
+            n.binds[now.entries[e].waiter].state := B_EMPTY;
+          end;
+          FreeEntry(n, e, true);
+          if now.entries[e].waiting then
+            n.binds[now.entries[e].waiter].failed := false;
+          end;
         end;
       elsif now.entries[e].marked & !now.entries[e].waiting then
-        FreeEntry(n, e, false);
+        Release(n, e, false);
       elsif now.entries[e].kind = K_PREFETCH & !now.entries[e].waiting
             & (forall x: Way do Held(x) end) then
-        FreeEntry(n, e, false);
+        Release(n, e, false);
       end;
     end;
   end;
@@ -667,11 +724,13 @@ begin
         n.ways[w].data := now.entries[e].fill;
         if now.entries[e].waiting then
           n.ways[w].holder[now.entries[e].waiter] := true;
-          n.binds[now.entries[e].waiter].state := B_HIT;
-          n.binds[now.entries[e].waiter].way := w;
+          if !RELEASE_AT_RETIRE then
+            n.binds[now.entries[e].waiter].state := B_HIT;
+            n.binds[now.entries[e].waiter].way := w;
+          end;
         end;
       end;
-      FreeEntry(n, e, false);
+      Release(n, e, false);
     end;
   end;
 
@@ -726,7 +785,7 @@ begin
   n.inv.before := now.accepted;
   n.epoch[h] := 1;
   for e: Entry do
-    if now.entries[e].state != E_FREE & now.entries[e].handle = h then
+    if Live(now.entries[e].state) & now.entries[e].handle = h then
       n.entries[e].marked := true;
     end;
   end;
@@ -1009,6 +1068,17 @@ cover "an install waits for a lookup compare"
   & exists e: Entry do
       now.entries[e].state = E_INSTALL | Installable(e)
     end;
+
+cover "a lookup compares while an install of its handle may finish"
+  now.lookup.stage = L_COMPARE
+  & exists e: Entry do
+      now.entries[e].state = E_INSTALL & !now.entries[e].waiting
+      & now.entries[e].handle = now.binds[now.lookup.bind].handle
+    end;
+
+cover "a bind looks up again after its entry retires"
+  now.lookup.stage = L_ADDRESS
+  & exists w: Way do now.ways[w].holder[now.lookup.bind] end;
 
 cover "a prefetch waits for the tag port"
   now.prefetchProbe.pending & now.lookup.stage = L_ADDRESS;
