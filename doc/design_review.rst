@@ -203,7 +203,7 @@ The status column says what was run.
    * - M-3
      - A marked or error fill is freed at the edge at which the next bind joins it, so the bind waits for nothing (pipeline model).
      - serious
-     - No entry is freed at an edge at which a lookup compares tags.
+     - An entry that ends retires for one cycle before it is free, and a bind that joined it at that edge sees it retire (H-1).
      - pipeline model; test ``miss``, case ``error_fill_at_lookup`` (a bind that goes straight to the lookup joins an error fill's entry at the edge at which it retires, shown by one AXI read where the step one edge earlier needs two, and completes with no writes); test ``invalidate``, case ``marked_fill_at_lookup`` (an invalidate one edge behind an older bind makes the marked entry leave at the bind's join, shown by the bind's second AXI read exactly three cycles later than a plain miss's)
    * - M-4
      - An install starts in a lookup's compare cycle and picks the way that lookup hits (pipeline model).
@@ -213,8 +213,8 @@ The status column says what was run.
    * - M-5
      - An install completes at the edge at which the next bind joins it and frees the entry without seeing the waiter (pipeline model).
      - serious
-     - No install finishes in a compare cycle.
-     - pipeline model; test ``miss``, case ``install_finish_at_lookup`` (a bind that enters the lookup at the install's last bank write is counted as a miss, does not fetch and hits on its second lookup, where one edge later it is counted as a hit). A temporary trace of the lookup's signals, run outside the testbench, showed the tag write in that bind's compare cycle: the RTL lets the install finish there, and the bind sees the entry retire and looks up again, which the fix column does not describe.
+     - The install may write its tag in the compare cycle, and its entry retires for one cycle after the tag write. A bind that joined it at that edge sees it retire, is looked up again and hits the way that the install held for it (H-1). The first rule, no install finishing in a compare cycle, was never the RTL's.
+     - pipeline model with the RTL's timing, and its variant ``release-at-finish``; test ``miss``, case ``install_finish_at_lookup`` (a bind that enters the lookup at the install's last bank write is counted as a miss, does not fetch and hits on its second lookup, where one edge later it is counted as a hit)
    * - M-6
      - An invalidate marks an entry after its install began, takes effect while the way's valid bit is clear, and the old copy becomes valid afterwards (pipeline model).
      - serious
@@ -223,7 +223,7 @@ The status column says what was run.
    * - M-7
      - An entry is freed at the edge at which a bind's probe links to it, and the link later points at another handle's fetch (pipeline model).
      - serious
-     - No entry is freed at an edge at which a bind's probe compares tags.
+     - An entry that ends retires for one cycle, and a link that arrives as it retires takes its outcome at once (H-1).
      - pipeline model; test ``miss``, case ``error_fill_at_probe`` (a bind queued behind a waiting one links at its probe to an error fill's entry at the edge at which it retires, and completes with no writes and no AXI read of its own, where the step one edge earlier fetches again, and an invalidate and a bind of the handle follow in one cycle)
    * - L-1
      - The hit latency was counted to the image store's write queues. The first write of a hit into an idle block was sampled at a macro's write pins at E8, eight cycles after the accepting edge, against a limit of seven.

@@ -263,10 +263,14 @@ A marked fill already being installed with no such waiter is stopped before its 
 
 Same-edge hazards.
 The pipeline protocol model found five hazards of one edge, and these rules close them.
-No miss entry is freed, by an install, a discard or an error, at an edge at which a lookup or a bind's probe compares tags, because a bind may join it at that edge.
-No install begins or finishes in a lookup's compare cycle.
+A miss entry that ends, by an install's tag write, a discard or an error, spends the next cycle in a retire state and is free one edge later.
+A retiring entry is neither matched nor joined, and it is not free.
+A bind whose lookup joined the entry at the edge at which it ended sees it retire, and is looked up again or, after an error, presented as an empty pair.
+A link that a probe made at that edge takes the entry's outcome as it arrives.
+So an install may write its tag, and an entry may end, in a cycle in which a lookup or a bind's probe compares tags.
+No install begins in a lookup's compare cycle.
 An install checks its entry's mark again when it writes the tag, because an invalidate may mark it after the install began.
-The protocol models document lists each case with its trace.
+The protocol models document lists each case with its trace, and the pipeline model checks these rules.
 
 Errors.
 A fill with an error beat is never installed.
