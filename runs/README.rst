@@ -5,6 +5,7 @@ Each row is one run of the flow or of sign-off that decided something.
 Setup is the worst slack at SS, hold the worst at SS and FF, both in ps.
 Area is the standard-cell area in um2, without the macros.
 A record of each run that decided something stands in the file named in the last column.
+Releases are named by their commit: release 1.0 is commit 6c396d7, whose layout is that of R09's commit 1ef5ef4.
 Overflow is the global router's final count of tracks over capacity, with no gcell edge short of tracks in any row that gives a figure.
 The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tracks over capacity was 102.
 
@@ -123,7 +124,7 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 57,891
      - ``r09_release.rst``
    * - R10
-     - 6c396d7 (``v1.0``)
+     - 6c396d7 (release 1.0)
      - release sign-off, repeated
      - +49.9
      - 0

@@ -1,8 +1,8 @@
-R10: release bars on the tagged commit
-======================================
+R10: release bars on the release commit
+=======================================
 
-``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of tag ``v1.0`` (commit 6c396d7), beside the locked limits.
-The tagged commit differs from R09's commit 1ef5ef4 only in the README, runs/ and the run names of the integration notes, so this run repeats R09 on the release commit itself, with the release bars in the whole sign-off.
+``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of commit 6c396d7, release 1.0, beside the locked limits.
+The release commit differs from R09's commit 1ef5ef4 only in the README, runs/ and the run names of the integration notes, so this run repeats R09 on the release commit itself, with the release bars in the whole sign-off.
 It took 55 minutes in all.
 
 The verdict was ``SIGNOFF PASS psc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record check comparing against the runs/signoff.csv of R09::

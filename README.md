@@ -41,10 +41,11 @@ Every figure through the SRAM macros rests on their typical-only views with a 10
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`.
-Its sign-off, run R09, was made on a clean checkout of commit 1ef5ef4, and the tagged commit adds to it only the records of that run: this README, runs/, and the run's name in the integration notes.
+Release 1.0 is commit 6c396d7.
+Its sign-off, run R09, was made on a clean checkout of commit 1ef5ef4, and commit 6c396d7 adds to it only the records of that run: this README, runs/, and the run's name in the integration notes.
 R09 ran every stage from synthesis to GDS, the hand-off views, the whole sign-off in both modes at every corner, and the own checks, and `signoff run signoff/psc.toml --release` then passed on its build.
-Run R10 then ran `make signoff` with the release bars on a clean checkout of the tag itself and gave `SIGNOFF PASS` with the same figures (runs/r10_release_repeat.rst).
+Run R10 then ran `make signoff` with the release bars on a clean checkout of commit 6c396d7 itself and gave `SIGNOFF PASS` with the same figures (runs/r10_release_repeat.rst).
+Releases are named by their commit here and in the runs table, because a clone need not carry tags.
 The RTL was frozen again at commit 1c8d1b0, whose image store writes the first lane of an empty queue straight into its macro, and `signoff/pending` is empty.
 
 These weaknesses are listed and do not fail:
