@@ -26,6 +26,7 @@ Two further targets are not part of the default run:
 
 * ``make -C model counterexamples`` runs each rule as first written (see Counterexamples) on one thread, so that Rumur reports the shortest trace, and checks that the expected error appears.
   It also runs the queue search with queues of five entries, which must find a full queue.
+  All nine reproduced in 385 s.
 * ``make -C model pipeline-liveness`` runs the pipeline model with the liveness property added, with a limit of 600 s.
   It took 519 s, over the limit of the default run, which is why the default run checks the pipeline for states without progress instead.
 
