@@ -1727,6 +1727,10 @@ module psc_tb;
     end
   endtask
 
+  // Edges that the bind meeting the tag write loses to its second lookup, counted on the frozen RTL
+  // Its entry retires one edge after the tag write, and the tags are then read and compared again.
+  localparam int LOOKUP_AGAIN_EDGES = 3;
+
   // Install whose tag write lands at the edge at which a bind joins its entry, then a second bind of the handle
   // The tag write waits while the lookup reads the tags, so a bind that enters the lookup at the last bank write
   // compares while the tag is written, misses and hits on its second lookup. One edge later it hits at once.
@@ -1737,6 +1741,8 @@ module psc_tb;
     longint hits;
     longint misses;
     int expected;
+    int first_write;
+    int first_expected;
     string what;
     for (int lag = INSTALL_WRITE_EDGES - 3; lag <= INSTALL_WRITE_EDGES + 1; lag++) begin
       key_t key = new_key(14, SHAPE_FULL);
@@ -1746,6 +1752,8 @@ module psc_tb;
       fetch_to_last_beat(key, PREFETCH, what);
       accepted = accept_edge(PLAN_GAP);
       axi_last_edge[key] = accepted - lag;
+      latency_measured = -1;
+      latency_armed = 1;
       push_bind(key, PLAN_GAP);
       wait_accepted();
       check_accept(BIND, accepted, what);
@@ -1753,6 +1761,21 @@ module psc_tb;
       push_bind(key);
       wait_drained();
       axi_last_edge.delete(key);
+      first_write = latency_measured - 1;
+      note($sformatf("%s: first unit write %0d edges after the acceptance", what, first_write));
+
+      // Time the first write where the lookups are known: a hit, or a hit after one more lookup
+      first_expected = -1;
+      if (lag >= INSTALL_WRITE_EDGES)
+        first_expected = HIT_LATENCY;
+      else if (lag == INSTALL_WRITE_EDGES - 1)
+        first_expected = HIT_LATENCY + LOOKUP_AGAIN_EDGES;
+      if (latency_measured < 0)
+        fail($sformatf("%s: no unit write seen", what));
+      else if (first_expected >= 0 && first_write != first_expected)
+        fail($sformatf("%s: first unit write %0d edges after the acceptance, expected %0d", what, first_write,
+                       first_expected));
+
       read_counter(HITS, hits);
       read_counter(MISSES, misses);
       expected = lag < INSTALL_WRITE_EDGES ? 1 : 0;
