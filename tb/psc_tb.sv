@@ -1789,6 +1789,187 @@ module psc_tb;
     end
   endtask
 
+  function automatic void check_reads(key_t key, int expected, string what);
+    if (fetches_of(key) != expected)
+      fail($sformatf("%s: %0d AXI reads of key 0x%010h, expected %0d", what, fetches_of(key), key, expected));
+  endfunction
+
+  // Five binds of handles that all miss, accepted while every fill is held, then a prefetch
+  // The oldest bind's lookup and the next two probes take three miss entries. No probe takes the last one, so the two
+  // youngest binds start nothing and the prefetch is dropped. The fills then return youngest first, so the second and
+  // third binds find their copies installed at their turn and hit, and the two youngest fetch at their own lookups.
+  task automatic probes_with_entries_taken();
+    key_t binds[$];
+    key_t dropped;
+    longint hits_before;
+    longint misses_before;
+    longint hits;
+    longint misses;
+    int held;
+    string what = "five missing binds with every fill held";
+
+    read_counter(HITS, hits_before);
+    read_counter(MISSES, misses_before);
+    for (int i = 0; i < 5; i++) begin
+      binds.push_back(new_key(16 + i, SHAPE_FULL));
+      axi_hold_key[binds[i]] = 1;
+      push_bind(binds[i]);
+    end
+    wait_accepted();
+    clocks(30);
+    dropped = new_key(21, SHAPE_FULL);
+    axi_hold_key[dropped] = 1;
+    push_prefetch(dropped);
+    wait_accepted();
+    clocks(30);
+    held = fetches_outstanding();
+    note($sformatf("%s: %0d AXI reads outstanding after the binds and a prefetch", what, held));
+    if (held != 3)
+      fail($sformatf("%s: %0d AXI reads outstanding, expected 3", what, held));
+    foreach (binds[i])
+      check_reads(binds[i], i < 3 ? 1 : 0, $sformatf("%s, bind %0d before the fills", what, i));
+    check_reads(dropped, 0, {what, ", prefetch"});
+
+    // Return the fills youngest first
+    for (int i = 2; i >= 0; i--) begin
+      axi_hold_key.delete(binds[i]);
+      wait_fetch_done(binds[i]);
+      clocks(40);
+    end
+    foreach (binds[i])
+      axi_hold_key.delete(binds[i]);
+    axi_hold_key.delete(dropped);
+    wait_drained();
+
+    foreach (binds[i])
+      check_reads(binds[i], 1, $sformatf("%s, bind %0d", what, i));
+    check_reads(dropped, 0, {what, ", prefetch"});
+    if (ar_cycle[binds[3]] <= fill_cycle[binds[0]] || ar_cycle[binds[4]] <= fill_cycle[binds[3]])
+      fail($sformatf("%s: the two youngest binds fetched at cycles %0d and %0d, expected after the fills at %0d and %0d",
+                     what, ar_cycle[binds[3]], ar_cycle[binds[4]], fill_cycle[binds[0]], fill_cycle[binds[3]]));
+    read_counter(HITS, hits);
+    read_counter(MISSES, misses);
+    note($sformatf("%s: AXI reads of the binds' handles at cycles %0d %0d %0d %0d %0d, %0d of the prefetch's, %0d hits and %0d misses",
+                   what, ar_cycle[binds[0]], ar_cycle[binds[1]], ar_cycle[binds[2]], ar_cycle[binds[3]],
+                   ar_cycle[binds[4]], fetches_of(dropped), hits - hits_before, misses - misses_before));
+    if (hits - hits_before != 2 || misses - misses_before != 3)
+      fail($sformatf("%s: counted %0d hits and %0d misses, expected 2 and 3", what, hits - hits_before,
+                     misses - misses_before));
+  endtask
+
+  // Every miss entry busy, the last one taken by the in-order lookup
+  // A held miss and two prefetches take three entries, so the probes of the two binds behind the miss start nothing.
+  // Once the miss's fill has retired its entry, one of a stream of prefetches takes it, and the lookup of the next bind
+  // then takes the last free entry. A bind and the prefetches accepted while all four are busy start nothing.
+  task automatic lookup_takes_last_entry();
+    key_t waiting;
+    key_t first;
+    key_t second;
+    key_t late;
+    key_t prefetches[$];
+    key_t stream[$];
+    longint hits_before;
+    longint misses_before;
+    longint hits;
+    longint misses;
+    int held;
+    int stream_reads;
+    int stream_fetched;
+    string what = "every miss entry busy";
+
+    read_counter(HITS, hits_before);
+    read_counter(MISSES, misses_before);
+    waiting = new_key(22, SHAPE_FULL);
+    axi_hold_key[waiting] = 1;
+    push_bind(waiting);
+    wait_fetch(waiting, 0, 100, what);
+    for (int i = 0; i < 2; i++) begin
+      prefetches.push_back(new_key(23 + i, SHAPE_FULL));
+      axi_hold_key[prefetches[i]] = 1;
+      push_prefetch(prefetches[i]);
+    end
+    first = new_key(25, SHAPE_FULL);
+    second = new_key(26, SHAPE_FULL);
+    axi_hold_key[first] = 1;
+    axi_hold_key[second] = 1;
+    wait_accepted();
+    clocks(10);
+    push_bind(first);
+    push_bind(second);
+    wait_accepted();
+    clocks(30);
+    held = fetches_outstanding();
+    if (held != 3)
+      fail($sformatf("%s: %0d AXI reads outstanding for a held miss and two prefetches, expected 3", what, held));
+    check_reads(first, 0, {what, ", first bind behind the miss"});
+    check_reads(second, 0, {what, ", second bind behind the miss"});
+
+    // Let the miss's fill in while prefetches of fresh handles come one after another
+    axi_hold_key.delete(waiting);
+    wait_fetch_done(waiting);
+    for (int i = 0; i < 24; i++) begin
+      stream.push_back(new_key(i % 16, SHAPE_FULL));
+      axi_hold_key[stream[i]] = 1;
+      push_prefetch(stream[i]);
+    end
+    wait_accepted();
+    late = new_key(27, SHAPE_FULL);
+    axi_hold_key[late] = 1;
+    push_bind(late);
+    wait_accepted();
+    clocks(30);
+    held = fetches_outstanding();
+    stream_reads = 0;
+    stream_fetched = -1;
+    foreach (stream[i])
+      if (fetches_of(stream[i]) > 0) begin
+        stream_reads += fetches_of(stream[i]);
+        stream_fetched = i;
+      end
+    note($sformatf("%s: %0d AXI reads outstanding, %0d of them for the %0d prefetches after the miss's fill (prefetch %0d)",
+                   what, held, stream_reads, stream.size(), stream_fetched));
+    if (stream_fetched >= 0)
+      note($sformatf("%s: AXI reads %0d cycles after the miss's last beat for the prefetch and %0d for the next bind",
+                     what, ar_cycle[stream[stream_fetched]] - fill_cycle[waiting], ar_cycle[first] - fill_cycle[waiting]));
+    if (held != 4)
+      fail($sformatf("%s: %0d AXI reads outstanding, expected 4", what, held));
+    if (stream_reads != 1)
+      fail($sformatf("%s: %0d AXI reads for the prefetches after the miss's fill, expected 1", what, stream_reads));
+    check_reads(first, 1, {what, ", first bind behind the miss"});
+    check_reads(second, 0, {what, ", second bind behind the miss"});
+    check_reads(late, 0, {what, ", bind accepted with every entry busy"});
+    if (fetches_of(first) > 0 && ar_cycle[first] <= fill_cycle[waiting])
+      fail($sformatf("%s: the first bind behind the miss fetched at cycle %0d, expected after the miss's fill at %0d",
+                     what, ar_cycle[first], fill_cycle[waiting]));
+
+    // Return the prefetch fills, then the first bind's
+    foreach (prefetches[i])
+      axi_hold_key.delete(prefetches[i]);
+    foreach (stream[i])
+      axi_hold_key.delete(stream[i]);
+    clocks(100);
+    axi_hold_key.delete(first);
+    axi_hold_key.delete(second);
+    axi_hold_key.delete(late);
+    wait_drained();
+
+    check_reads(waiting, 1, what);
+    check_reads(first, 1, what);
+    check_reads(second, 1, what);
+    check_reads(late, 1, what);
+    foreach (prefetches[i])
+      check_reads(prefetches[i], 1, what);
+    if (ar_cycle[second] <= fill_cycle[first] || ar_cycle[late] <= fill_cycle[second])
+      fail($sformatf("%s: the binds behind the first fetched at cycles %0d and %0d, expected after the fills at %0d and %0d",
+                     what, ar_cycle[second], ar_cycle[late], fill_cycle[first], fill_cycle[second]));
+    read_counter(HITS, hits);
+    read_counter(MISSES, misses);
+    note($sformatf("%s: %0d hits and %0d misses", what, hits - hits_before, misses - misses_before));
+    if (hits != hits_before || misses - misses_before != 4)
+      fail($sformatf("%s: counted %0d hits and %0d misses, expected 0 and 4", what, hits - hits_before,
+                     misses - misses_before));
+  endtask
+
   task automatic test_miss();
     key_t pool[$];
     key_t quiet[$];
@@ -1850,6 +2031,11 @@ module psc_tb;
     error_fill_at_lookup();
     error_fill_at_probe();
     install_finish_at_lookup();
+
+    // Miss entries all taken
+    note("misses and prefetches with every miss entry taken");
+    probes_with_entries_taken();
+    lookup_takes_last_entry();
 
     check_counters(-1, -1);
   endtask
