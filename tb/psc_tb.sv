@@ -2942,6 +2942,83 @@ module psc_tb;
     bind_records(units, counts);
   endtask
 
+  function automatic bit units_lined_up();
+    for (int u = 1; u < 8; u++)
+      if (next_macro(u) != next_macro(0))
+        return 0;
+    return 1;
+  endfunction
+
+  // Line up every unit's next write on unit 0's next macro
+  task automatic line_up_units();
+    int units[$];
+    int counts[$];
+    for (int u = 1; u < 8; u++)
+      if (next_macro(u) != next_macro(0)) begin
+        units.push_back(u);
+        counts.push_back((next_macro(0) - next_macro(u) + 8) % 8);
+      end
+    bind_records(units, counts);
+    if (!units_lined_up())
+      fail("the units' next writes were not lined up on one macro");
+    else
+      note($sformatf("every unit's next write lined up on image store macro %0d", next_macro(0)));
+  endtask
+
+  // Densest load that the lanes can put on one image store macro, with credits returned at once and late
+  task automatic queue_pressure();
+    int rounds[2] = '{1, 4};
+    int binds[2] = '{240, 48};
+    int delay_low[2] = '{0, 40};
+    int delay_high[2] = '{0, 60};
+    key_t keys[$];
+    int units[$];
+    int counts[$];
+    int writes_before[8];
+    int skip;
+    real rate;
+    string what;
+
+    // Give one value to each unit in turn, so that every lane cycle puts three units' writes into one macro
+    // No queue fills even so, because a unit reaches one macro once in eight writes and a queue writes its macro in
+    // every cycle in which it holds a write.
+    foreach (rounds[r]) begin
+      keys.delete();
+      units.delete();
+      counts.delete();
+      for (int i = 0; i < 8 * rounds[r]; i++) begin
+        units.push_back(i % 8);
+        counts.push_back(1);
+      end
+      for (int k = 0; k < 4; k++)
+        keys.push_back(record_key(8 * k + 2 * r + 3, units, counts));
+      line_up_units();
+      warm(keys);
+
+      foreach (delay_low[c]) begin
+        what = $sformatf("blocks of %0d one-value records, credits after %0d to %0d cycles", 8 * rounds[r],
+                         delay_low[c], delay_high[c]);
+        if (!units_lined_up())
+          fail($sformatf("%s: the units' next writes are not lined up on one macro", what));
+        set_credit_delay(delay_low[c], delay_high[c]);
+        for (int u = 0; u < 8; u++)
+          writes_before[u] = unit_writes_total[u];
+
+        // Late credits fill the unit rings, so their rate is taken over the last binds only
+        skip = delay_high[c] > 0 ? binds[r] * 3 / 4 : binds[r] / 4;
+        measure_rate(keys, binds[r], skip, rate);
+        for (int u = 0; u < 8; u++)
+          if (unit_writes_total[u] - writes_before[u] != binds[r] * rounds[r])
+            fail($sformatf("%s: unit %0d took %0d writes, expected %0d", what, u, unit_writes_total[u] - writes_before[u],
+                           binds[r] * rounds[r]));
+        note($sformatf("%s: %0.2f cycles per bind over binds %0d to %0d", what, rate, skip, binds[r] - 1));
+        if (16 * rounds[r] == DWORDS && delay_high[c] == 0)
+          check_rate(what, rate);
+      end
+    end
+    set_credit_delay(0, 0);
+  endtask
+
   // Back-to-back hits of blocks that end at one dword, in cycles per bind
   // Blocks that end at dwords 36 to 47 take 10 cycles, as those that end at dwords 30 to 35 do, because the next
   // lookup reads the banks while the aligner takes the current bind's pair 6. Blocks that end later take 11.
@@ -3021,6 +3098,10 @@ module psc_tb;
       for (int slot = 0; slot < QUEUE_DEPTH; slot++)
         queued_write(unit, slot);
     note("queued writes done");
+
+    // Three writes a lane cycle into one macro
+    note("records that load one image store macro at a time");
+    queue_pressure();
 
     check_counters(-1, -1);
   endtask
