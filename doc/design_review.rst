@@ -2,7 +2,7 @@ Design review
 =============
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
-DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, and P-n from the project's own work.
+DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, and P-n from the project's own work.
 A test named here is a run of the top-level testbench (``+test=NAME``), a case is one of its directed steps, a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
@@ -18,8 +18,8 @@ The status column says what was run.
    * - DR-1
      - Four lanes, a fresh half, records of a header and two values to units 0 to 7 in turn: writes of neighbouring units meet in one image store macro in most cycles, and waiting on each collision gives 21 to 26 cycles per bind against 16.
      - serious
-     - A four-entry write queue in front of each image store macro. The expander stalls only on a full queue, and a half is handed over only with its queues empty.
-     - test ``records`` (that block and random record lengths, ``bind_cycles`` printed, no write lost or reordered per unit)
+     - A write queue in front of each image store macro, of four entries at four lanes and max(4, ``LANES``) entries in general, six in the design. At six lanes with six entries no queue can fill (H-2), so the expander stalls only on a full unit ring.
+     - test ``records`` (that block and random record lengths, ``bind_cycles`` printed, no write lost or reordered per unit; case ``queue_pressure``, the densest load on one macro); write queue search of the protocol models
    * - DR-2
      - A prefetch picks the least recently used way as victim at its miss, a younger bind then hits that way and reads it, and the prefetch fill overwrites it in mid-expansion.
      - serious
@@ -29,7 +29,7 @@ The status column says what was run.
      - Prefetches take all miss entries while the oldest bind needs one, and the prefetch fills may not replace the ways that older binds must read.
      - serious
      - A prefetch never takes the last free miss entry, and fills install into unheld ways.
-     - test ``full``; deadlock check in both protocol models
+     - test ``resources`` (prefetch entry limit); test ``miss``, cases ``probes_with_entries_taken`` and ``lookup_takes_last_entry``; deadlock check in both protocol models
    * - DR-4
      - A ring read's value crosses from the core too late to replace a data word that directly follows the header.
      - serious
@@ -49,7 +49,7 @@ The status column says what was run.
      - A credit returned while the drain's clock is stopped is lost, and after enough idle periods the unit has no credit left.
      - serious
      - Credit counters on the free-running clock, and ``cmd_busy`` high while a credit is outstanding.
-     - test ``full`` (credits returned late over many idle periods)
+     - test ``resources`` (credits returned late over many idle periods)
    * - DR-8
      - A valid stays high for cycles after the reset input falls, and a bind presented then is accepted and lost.
      - serious
@@ -250,6 +250,26 @@ The status column says what was run.
      - minor
      - Kept at the leaf level. On R06 the skew ran from a lookup data bank's pin to image store queue flops, and on R07 from a fill buffer's pin to an image store macro's write clock. Hung one buffer higher in trial R08, the image store's pins led their flops, but the skew rose to 88.0 ps, their input hold cells from 96 to 182 and the setup slack at SS fell from 39.1 to 10.9 ps.
      - report of clock sinks, runs R07 and R08
+   * - H-1
+     - The specification let an install's tag write wait only for a lookup's address cycle, yet said that no install finishes and no entry is freed while a lookup compares. The RTL writes the tag in the compare cycle and frees the entry one edge later, while the pipeline model freed it at the tag write, so the model's counterexample for M-5 did not apply to the RTL and its proofs did not cover the RTL's timing.
+     - serious
+     - The pipeline model took the RTL's timing: every entry that ends retires for one cycle, a tag write may meet a compare, and an install starts only outside a compare. It passed at 3,185,470 states, with liveness, and its variant ``release-at-finish`` shows the M-5 trace once the entry is freed at the tag write. The specification's rule for same-edge hazards now states the retire state, and the RTL is unchanged.
+     - pipeline model and variant ``release-at-finish``; test ``miss``, case ``install_finish_at_lookup`` (at the meeting lag the first unit write comes 13 edges after acceptance, the hit latency of 10 plus 3 for the second lookup, with one AXI read and one miss)
+   * - H-2
+     - Coverage missed a full image store write queue, the expander stall that DR-1 relies on, and a lookup miss that finds no free miss entry and must look up again (one branch of each).
+     - serious
+     - Neither can be reached from the ports, so both arms stay as defensive logic and coverage stays at 1,001 of 1,005 lines and 418 of 420 branches. A unit reaches one macro at most once in eight writes and a queue writes its macro in every cycle in which it holds one, so at six lanes a queue of six entries never fills. The write queue search confirms it over every alignment of the units, and finds a full queue at five entries. No probe or prefetch takes the last free entry, one bind is looked up at a time, and its own entry retires before the next lookup compares, so a lookup that misses always finds a free entry. Both protocol models report an error if it does not. The directed cases drive the nearest load that the ports allow and check its outcome.
+     - test ``records``, case ``queue_pressure`` (every unit lined up on one macro, three writes into it a lane cycle, 11.00 cycles a bind for blocks of 32 one-value records with credits at once, 55.00 with credits after 40 to 60 cycles, every write in order); test ``miss``, cases ``probes_with_entries_taken`` (five missing binds and a prefetch with every fill held: three reads, the prefetch dropped, the two youngest fetch at their lookups, 2 hits and 3 misses) and ``lookup_takes_last_entry`` (all four entries busy with the lookup holding the last, a bind accepted then starts nothing, 0 hits and 4 misses); write queue search; both protocol models
+   * - H-3
+     - Release 1.0 was named by a tag, which a clone does not carry.
+     - minor
+     - Every release is named by its commit in the README and the runs table.
+     - README, section Release 1.0; runs table
+   * - H-4
+     - Global routing of release 1.0 left 221 tracks over capacity, against 102 on R06, and no record said where.
+     - minor
+     - None in the layout. Run record R11 places 192 of the tracks on M6 over the abutting odd data banks of ways 1 and 2, where only M6 runs east to west, and traces the growth to the image store queue bypass of L-1. Every edge kept free tracks, and detailed routing ended with no violation.
+     - run R11; ``make report-congestion``
 
 Directed cases of the pipeline model
 ------------------------------------
@@ -274,7 +294,7 @@ The meeting edges are those of the frozen RTL.
    * - ``install_start_at_lookup``
      - Last beat of the fill at the edge that accepts the hit bind
    * - ``install_finish_at_lookup``
-     - Bind accepted 19 edges after the last beat, as the install's last bank write lands
+     - Bind accepted 19 edges after the last beat, as the install's last bank write lands, so that the tag write meets its compare. Its first unit write comes 3 edges later than a hit's.
    * - ``invalidate_during_install``
      - Invalidate accepted from 2 to 19 edges after the last beat, which places its mark on each edge from the install's first to its tag write
 

@@ -173,10 +173,10 @@ The writes of one bind to one unit leave in block order, and the writes to one u
 Writes to different units have no order between them.
 
 A bind that hits takes at most seven cycles without contention, from the edge that accepts it to the first write into the image store.
-The design takes seven, to the write queues of the image store macros.
+The design takes seven, to the write pins of an image store macro.
 The first write of a hit into an idle block is driven on its unit bus from the tenth edge after the handle is accepted.
 
-With ``LANES`` = 4, back-to-back hit binds of full blocks sustain one bind every 16 cycles, given that no unit receives more than 16 writes from one block and every unit returns each credit within two cycles of taking its write (within N - 2 cycles for a credit limit of N).
+With ``LANES`` = 6, back-to-back hit binds of full blocks sustain one bind every 11 cycles, given that no unit receives more than 11 writes from one block and every unit returns each credit within two cycles of taking its write (within N - 2 cycles for a credit limit of N).
 
 A prefetch asks for a block to be fetched into the cache without expansion.
 It is a hint: the block may drop it.

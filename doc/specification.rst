@@ -319,6 +319,7 @@ The writes of one cycle to one unit land in distinct macros.
 Writes of two units can meet in one macro, so each macro has a write queue of max(4, ``LANES``) entries.
 The drain's engine u reads its next write as soon as that write has left its queue, one a cycle while it holds a credit, and a per-macro arbiter settles collisions, lower unit first.
 The expander stalls only when a queue that it needs is full or a unit's ring is full.
+A unit reaches one macro at most once in eight writes and a queue writes its macro in every cycle in which it holds a write, so at six lanes no queue of six entries can fill, as the write queue search of the protocol models document shows, and only a full ring stalls the expander.
 
 The whole-half swap of the plan was built and measured first.
 It waits for the slowest unit while the other units' writes pile up in the fill half, and it missed the rate of ceil(64 / ``LANES``) cycles per bind.
