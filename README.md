@@ -64,7 +64,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 |---|---|
 | `make ci` | the continuous-integration test: sign-off of the sources (lock, design, testbench, coverage, mutants), the hit-latency check, the flow through placement with its checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed DEF; it ends with `N passed, M failed` |
 | `make sim` | the testbench's twelve runs in Verilator |
-| `make model` | the two protocol models (Murphi, outside CI) |
+| `make model` | the two protocol models (Murphi) and the search of the image store write queues, outside CI |
 | `make gds views picture` | every layout stage to the GDS, the hand-off views and the picture |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the own checks |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure |
@@ -80,5 +80,5 @@ The project needs these installed tools: the `signoff` command (the project's si
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/integration.rst`: notes for the engine top, with the hand-off views
 - `doc/design_review.rst`: the review table, the directed cases of the protocol model and the mutant survivors
-- `doc/models.rst`: the protocol models
+- `doc/models.rst`: the protocol models and the write queue search
 - `runs/`: the table of runs and a record of each run that decided something
