@@ -4,6 +4,8 @@ Integration notes
 These notes are for you when you place ``psc`` in a graphics engine as a hard block.
 They cover what the engine top must provide and what it receives.
 The ports and their behaviour are specified in the interface document, and every figure below names the run that measured it (see the runs table).
+They describe release 1.0 (commit 6c396d7).
+Later commits changed the testbench, the protocol models and the documents but no view, and run R12 rebuilt the layout with the same figures.
 
 Views
 -----

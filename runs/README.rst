@@ -145,3 +145,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 
      - 
      - ``r11_congestion.rst``
+   * - R12
+     - 56d0e73
+     - release 1.0 with the review's testbench
+     - +49.9
+     - 0
+     - +8.7
+     - 221
+     - 0
+     - 7,879
+     - 57,891
+     - ``r12_release_repeat.rst``

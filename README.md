@@ -8,7 +8,8 @@ It is one flat block on ASAP7 with a 1.067 GHz core clock, a 250 MHz register ri
 
 The picture is the routed layout of run R09, the release sign-off (data banks along the south edge, tags and aligner above them, fill buffer under the AXI pins, image store on the east edge), drawn by `make picture` from the final DEF.
 
-**Status: signed off, release 1.0.** Run R09 gave `SIGNOFF PASS` for `psc` with every own check passing, and `signoff run --release` passed on its build.
+**Status: signed off, release 1.0 (commit 6c396d7).** Run R09 gave `SIGNOFF PASS` for `psc` with every own check passing, and `signoff run --release` passed on its build.
+Run R12 repeated the whole sign-off with the release bars on commit 56d0e73, which keeps release 1.0's RTL, constraints and layout and adds the testbench cases and documents of review rows H-1 to H-4, and gave `SIGNOFF PASS` with every own check passing and every figure equal to R09's.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ Its verdict was `SIGNOFF PASS psc: 28 passed; not applicable: frozen, antenna, r
 | SLVT, share of cells | <= 25% | 2.3% (own check) | R09 | 1ef5ef4 |
 | Idle standard-cell power, share of sustained | <= 15% | 3.19%, 0.959 of 30.020 mW (own check, gate-level activity of the workload run, TT) | R09 | 1ef5ef4 |
 | Static IR drop per rail | <= 3% | 2.12% (sign-off) | R09 | 1ef5ef4 |
-| Testbench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 99.6% and 99.5%, 29 of 30 and 19 of 20 (sign-off) | R09 | 1ef5ef4 |
+| Testbench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 99.6% and 99.5%, 29 of 30 and 19 of 20 (sign-off), with the cases of review rows H-1 and H-2 | R12 | 56d0e73 |
 | Scan shift and reset | every chain shifts, no control output unknown after reset | 8 of 8 chains, none unknown (own checks) | R09 | 1ef5ef4 |
 | DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS and routing clean (sign-off) | R09 | 1ef5ef4 |
 | Cells | about 50,000 | 46,466 synthesized, 57,891 placed and routed | R09 | 1ef5ef4 |
@@ -48,12 +49,24 @@ Run R10 then ran `make signoff` with the release bars on a clean checkout of com
 Releases are named by their commit here and in the runs table, because a clone need not carry tags.
 The RTL was frozen again at commit 1c8d1b0, whose image store writes the first lane of an empty queue straight into its macro, and `signoff/pending` is empty.
 
+## Since release 1.0
+
+A reading of what release 1.0 hands over gave review rows H-1 to H-4, and none of them called for a change of the RTL, so the layout and every view stay those of release 1.0 and there is no later release.
+- H-1: the pipeline protocol model now has the RTL's timing, where an entry that ends retires for one cycle, and passes. The specification states that rule in place of the one that said no install finishes in a lookup's compare cycle.
+- H-2: the two arms that coverage never reached, a full image store write queue and a lookup miss with no free miss entry, cannot be reached from the ports. The write queue search (`make model`) and the protocol models show why, and new directed cases drive the nearest load and check its outcome.
+- H-3: releases are named by commit.
+- H-4: run R11 records where the global route overflow of the release layout lies and why detailed routing is clean there (`make report-congestion`).
+
+Run R12 rebuilt release 1.0's layout from commit 56d0e73 and signed it off with the new testbench, with the same figures as R09 (runs/r12_release_repeat.rst).
+
 These weaknesses are listed and do not fail:
 
 - The hold slack at FF is 8.7 ps, all of it on scan paths between neighbouring flops, and a top's flat timing can take 4 to 6 ps of it (integration notes, Timing).
 - The hit latency of seven cycles has no spare stage.
 - Two clock-gate enables stuck on survive the mutant check, because no run can tell them apart at the ports (review table, Mutant survivors).
-- The RTL lets an install finish in a lookup's compare cycle, where the specification's rule for row M-5 says it never does. The bind then looks up again and hits, which the directed case shows.
+- Coverage leaves two defensive arms of the RTL unreached, a full write queue and a lookup miss with no free entry, because no input can reach them (review row H-2).
+- The directed cases' meeting edges are fixed numbers of the frozen RTL, so a legal change of its timing would make them fail.
+- Global routing leaves 221 tracks over capacity, 192 of them on M6 over two abutting data banks, and detailed routing is clean (run R11).
 - Every figure through the SRAM macros, and the static drop, rests on their typical-only views and stated power, so these are estimates.
 
 ## Using the repository
