@@ -9,7 +9,9 @@ LAYOUT_WORK    = $(abspath $(FLOW_BUILD))
 RESULTS        = $(LAYOUT_WORK)/results/asap7/psc/base
 REPORTS        = $(LAYOUT_WORK)/reports/asap7/psc/base
 LOGS           = $(LAYOUT_WORK)/logs/asap7/psc/base
-LAYOUT_CONFIG  = flow/config.mk
+LAYOUT_CONFIG ?= flow/config.mk
+LAYOUT_FILES  ?=
+LAYOUT_SETTINGS = $(sort flow/config.mk $(LAYOUT_CONFIG) $(LAYOUT_FILES))
 
 .PHONY: FORCE synth floorplan place place-report check-floorplan equiv cts grt route final gds views picture eco
 
@@ -64,13 +66,13 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/psc.v
 	$(CONSTRAINT_CHECK) $(LOGS)/1_synth.json
 
 $(STAMPS)/outline.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/outline.tcl flow/scan_swap.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/outline.tcl flow/scan_swap.tcl)
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/outline.sum
 	$(LAYOUT) do-2_1_floorplan
 
 $(STAMPS)/macros.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/macros.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/macros.tcl)
 
 $(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/macros.sum
 	$(LAYOUT) do-2_2_floorplan_macro
@@ -79,7 +81,7 @@ $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
 	$(LAYOUT) do-2_3_floorplan_tapcell
 
 $(STAMPS)/grid.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/pdn.tcl flow/check_supply.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/pdn.tcl flow/check_supply.tcl)
 
 $(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/grid.sum
 	$(LAYOUT) do-2_4_floorplan_pdn
@@ -90,13 +92,13 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/stitch.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/scan_stitch.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/scan_stitch.tcl)
 
 $(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/stitch.sum
 	$(LAYOUT) do-3_1_place_gp_skip_io
 
 $(STAMPS)/pins.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/pins.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/pins.tcl)
 
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb $(STAMPS)/pins.sum
 	$(LAYOUT) do-3_2_place_iop
@@ -108,7 +110,7 @@ $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
 	$(LAYOUT) do-3_4_place_resized
 
 $(STAMPS)/detail.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/check_place.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/check_place.tcl)
 
 $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb $(STAMPS)/detail.sum
 	$(LAYOUT) do-3_5_place_dp
@@ -131,11 +133,11 @@ place-report: $(RESULTS)/3_place.odb
 check-floorplan: $(FLOW_BUILD)/psc_placed.def
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/psc_placed.def --netlist $(SYNTH_DIR)/psc.v \
 	  --config $(LAYOUT_CONFIG)
-	@mkdir -p build/own/floorplan_bad
+	@mkdir -p $(FLOW_BUILD)/floorplan_bad
 	python3 tests/cases/floorplan_bad/make_bad_case.py --def $(FLOW_BUILD)/psc_placed.def \
-	  --out-def build/own/floorplan_bad/psc.def --out-netlist build/own/floorplan_bad/psc.v
+	  --out-def $(FLOW_BUILD)/floorplan_bad/psc.def --out-netlist $(FLOW_BUILD)/floorplan_bad/psc.v
 	python3 scripts/check_floorplan.py --expect-fail tests/cases/floorplan_bad/expected.txt \
-	  --def build/own/floorplan_bad/psc.def --netlist build/own/floorplan_bad/psc.v --config $(LAYOUT_CONFIG)
+	  --def $(FLOW_BUILD)/floorplan_bad/psc.def --netlist $(FLOW_BUILD)/floorplan_bad/psc.v --config $(LAYOUT_CONFIG)
 
 # Equivalence of the placed netlist with the RTL
 # The scan inputs stay and scan_en is held low. The chains must be stitched, as they are after placement.
@@ -148,7 +150,7 @@ equiv: $(FLOW_BUILD)/psc_placed_equiv.v
 
 # Clock tree, with setup and hold repair
 $(STAMPS)/cts.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/cts_prepare.tcl flow/cts_repair.tcl flow/repair.tcl flow/measure.tcl $(SYNTH_SDC))
+	$(call stamp,$(LAYOUT_SETTINGS) flow/cts_prepare.tcl flow/cts_repair.tcl flow/repair.tcl flow/measure.tcl $(SYNTH_SDC))
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	$(LAYOUT) do-4_1_cts
@@ -160,7 +162,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global route, with repair on its parasitics
 $(STAMPS)/grt.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/grt_prepare.tcl flow/grt_repair.tcl flow/repair.tcl flow/measure.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/grt_prepare.tcl flow/grt_repair.tcl flow/repair.tcl flow/measure.tcl)
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	$(LAYOUT) do-5_1_grt
@@ -169,7 +171,7 @@ grt: $(RESULTS)/5_1_grt.odb
 
 # Fill and detailed route
 $(STAMPS)/route.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/route_prepare.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/route_prepare.tcl)
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(LAYOUT) do-5_2_route
@@ -181,7 +183,7 @@ route: $(RESULTS)/5_route.odb
 
 # Final database, DEF, netlist and parasitics
 $(STAMPS)/final.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/final_prepare.tcl flow/final_timing.tcl flow/measure.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/final_prepare.tcl flow/final_timing.tcl flow/measure.tcl)
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -200,7 +202,7 @@ ECO_LOGS    = $(LAYOUT_WORK)/logs/asap7/psc/$(ECO_VARIANT)
 ECO_LAYOUT  = $(LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,$(LAYOUT_CONFIG) flow/eco.tcl flow/repair.tcl flow/measure.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) flow/eco.tcl flow/repair.tcl flow/measure.tcl)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sum
 	@mkdir -p $(ECO_RESULTS)

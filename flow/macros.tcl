@@ -143,14 +143,16 @@ foreach way [lsort -integer [dict keys $tags]] {
 }
 
 # Fill buffer at the north edge, over the first bank pair
-# Its two halves face a channel with the fill control, under the AXI pins and west of the tags.
+# Its two halves face a channel with the fill control, under the AXI pins and west of the tags. The channel is as
+# wide as the image store's unless FILL_CHANNEL sets it.
+set fill_channel [expr {[info exists ::env(FILL_CHANNEL)] ? $::env(FILL_CHANNEL) : $store_channel}]
 set fill_middle [expr {$banks_left + $pair_width / 2}]
 set fill_y [expr {floor(($core_top - $file_height - $core_bottom) / $row_height) * $row_height + $core_bottom}]
 foreach index [lsort -integer [dict keys $fill_buffer]] {
   if {$index == 0} {
-    put [dict get $fill_buffer $index] [snap [expr {$fill_middle - $store_channel / 2 - $file_width}] $site_width] $fill_y MY
+    put [dict get $fill_buffer $index] [snap [expr {$fill_middle - $fill_channel / 2 - $file_width}] $site_width] $fill_y MY
   } else {
-    put [dict get $fill_buffer $index] [snap [expr {$fill_middle + $store_channel / 2}] $site_width] $fill_y R0
+    put [dict get $fill_buffer $index] [snap [expr {$fill_middle + $fill_channel / 2}] $site_width] $fill_y R0
   }
 }
 
