@@ -82,7 +82,9 @@ def main():
     for pin in statements(section(text, "PINS")):
         name = name_of(pin)
         if name == "cmd_bind_valid":
-            pin = re.sub(r"\+ PLACED \( -?\d+ -?\d+ \) \w+", f"+ PLACED ( 60000 {die_top - 12} ) N", pin)
+            pin, moved = re.subn(r"\+ (PLACED|FIXED) \( -?\d+ -?\d+ \) \w+", rf"+ \1 ( 60000 {die_top - 12} ) N", pin)
+            if moved != 1:
+                sys.exit("floorplan bad case: FAIL cmd_bind_valid has no placed location to move")
         if name in ("VDD", "VSS") or KEPT_PINS.match(name):
             pins.append(pin)
     out.append(f"PINS {len(pins)} ;\n" + "".join(f"    {p} ;\n" for p in pins) + "END PINS\n")
