@@ -13,7 +13,7 @@ include views.mk
 COMPACT = FLOW_BUILD=build/compact LAYOUT_CONFIG=flow/compact/config.mk \
           LAYOUT_FILES="flow/compact/pins.tcl flow/compact/pins.txt" OWN=build/own-compact \
           VIEWS_OWN=build/views-compact SIGNOFF_CONFIG=signoff/psc_compact.toml SIGNOFF_OUT=build/signoff-compact \
-          OWN_UTILIZATION_PCT=67.6
+          OWN_UTILIZATION_PCT=67.6 HANDOFF=handoff/psc-compact
 
 compact-%:
 	$(MAKE) --no-print-directory $* $(COMPACT)

@@ -27,9 +27,18 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command and the own checks
+# Release 1.0 goes first, because the compact layout's frozen check compares its pins with release 1.0's final DEF.
 # The command's verdict and the own checks' count are both printed, and either failing fails the target.
+.PHONY: signoff-layout
+
 signoff:
-	$(MAKE) place gds views picture
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-layout $(COMPACT) || status=1; \
+	exit $$status
+
+signoff-layout:
+	$(MAKE) place gds views picture insertion power
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks OWN_DB=$(ECO_RESULTS)/6_final.odb OWN_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \

@@ -50,7 +50,7 @@ insertion: $(VIEWS_DB) $(VIEWS_SDC) $(VIEWS_SPEF)
 	    $(OWN_PNR) scripts/report_insertion.tcl > $(VIEWS_OWN)/insertion/$$name.log 2>&1 || status=1; \
 	  grep '^insertion: ' $(VIEWS_OWN)/insertion/$$name.log; \
 	done; exit $$status
-	@echo "Rising clock arrival at each sink from the port, without derates or a driving cell, on $(VIEWS_DB)" \
+	@echo "Rising clock arrival at each sink from the port, without derates or a driving cell, on $(patsubst $(CURDIR)/%,%,$(VIEWS_DB))" \
 	  > $(INSERTION_REPORT)
 	@grep -h '^insertion: [a-z_]* [a-z]* [a-zA-Z]*: ' \
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OWN)/insertion/$(corner).log) >> $(INSERTION_REPORT)
@@ -71,3 +71,19 @@ power: $(VIEWS_DB) $(VIEWS_SPEF)
 
 # Run the view checks and the insertion report with the own checks of a whole sign-off
 OWN_CHECKS += views-check views-check-bad insertion
+
+# Committed copies of the hand-off views
+# The timing views, the constraints by mode, the LEF and the insertion and power reports are committed in HANDOFF,
+# and sign-off's rebuilt check compares them with a new build. GDS, netlist and parasitics are too large to commit
+# and are rebuilt by make views. make views insertion power handoff renews the copies.
+HANDOFF       ?= handoff/psc
+HANDOFF_FILES  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psc_$(corner).lib) $(VIEWS)/psc.lef $(VIEWS)/psc.sdc \
+                 $(VIEWS)/psc_shift.sdc $(INSERTION_REPORT) $(POWER_REPORT)
+
+.PHONY: handoff
+
+handoff:
+	@for file in $(HANDOFF_FILES); do test -f $$file || { echo "Views: $$file is missing, run make views insertion power"; exit 1; }; done
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	@echo "Views: copied to $(HANDOFF) from the build"

@@ -6,37 +6,59 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=""
+mkdir -p build/ci
 
-# Run one step, keep its log and count it
-step() {
+# Count a finished step from its status file
+count() {
   local name=$1
-  shift
   local log=build/ci/$name.log
-  mkdir -p build/ci
-  echo "CI: $name: $*"
-  local start=$(date +%s)
-  if "$@" > "$log" 2>&1; then
+  if [ "$(cat build/ci/$name.status 2>/dev/null)" = "0" ]; then
     passed=$((passed + 1))
-    echo "CI: $name passed in $(( $(date +%s) - start )) s"
+    echo "CI: $name passed in $(cat build/ci/$name.seconds) s"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "CI: $name FAILED in $(( $(date +%s) - start )) s; last lines of $log:"
+    echo "CI: $name FAILED in $(cat build/ci/$name.seconds 2>/dev/null || echo '?') s; last lines of $log:"
     tail -25 "$log"
   fi
 }
 
-# Sources: lock, design, testbench, coverage and mutants
-step function make signoff-function
+# Run one step, keep its log, status and time
+run() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  "$@" > build/ci/$name.log 2>&1
+  echo $? > build/ci/$name.status
+  echo $(( $(date +%s) - start )) > build/ci/$name.seconds
+}
+
+step() {
+  echo "CI: $1: ${*:2}"
+  run "$@"
+  count "$1"
+}
+
+# Sources: lock, design, testbench, coverage and mutants, beside the layout steps
+echo "CI: function: make signoff-function, in the background"
+run function make signoff-function &
+function_job=$!
 
 # Hit latency of the RTL, and its check on the bad case
 step latency make own-hit-latency own-hit-latency-bad
 
-# Synthesis and layout through placement, with the flow's own checks
+# Synthesis and layout through placement of both outlines, with the flow's own checks
 step place make place
 step floorplan make check-floorplan
 step equivalence make equiv
 step early make signoff-early
+step compact-place make compact-place
+step compact-floorplan make compact-check-floorplan
+step compact-equivalence make compact-equiv
+step compact-early make compact-signoff-early
+
+wait $function_job
+count function
 
 echo "CI: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -2,6 +2,7 @@
 # Idle and sustained power report from the idle-power check's log
 
 import argparse
+import os
 import re
 import sys
 
@@ -29,6 +30,8 @@ figures = {}
 for name in ("sustained_start_ns", "sustained_end_ns", "idle_start_ns", "idle_end_ns"):
     figures[name] = find(rf"^FIGURE {name} (\S+)$", f"FIGURE {name} line").group(1)
 database = find(r"^idle power: reading (\S+)$", "database").group(1)
+if os.path.isabs(database) and database.startswith(os.getcwd() + os.sep):
+    database = os.path.relpath(database)
 windows = {}
 for window in ("sustained", "idle"):
     span = find(rf"^idle power: {window} window, (\S+) to (\S+) ns of (\S+)$", f"{window} window")
