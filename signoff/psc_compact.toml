@@ -7,6 +7,23 @@ synth = "build/compact/results/asap7/psc/base/1_synth.v"
 def = "build/compact/results/asap7/psc/eco/6_final.def"
 gds = "build/compact/results/asap7/psc/eco/6_final.gds"
 
+# Committed hand-off views against the rebuilt ones
+[[rebuilt]]
+committed = "handoff/psc-compact/*.lib"
+built = "build/compact/views/*.lib"
+
+[[rebuilt]]
+committed = "handoff/psc-compact/*.lef"
+built = "build/compact/views/*.lef"
+
+[[rebuilt]]
+committed = "handoff/psc-compact/*.sdc"
+built = "build/compact/views/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/psc-compact/*.txt"
+built = "build/views-compact/*.txt"
+
 # Same ports on the same edges in the same order as release 1.0
 [frozen]
 start = "build/flow/results/asap7/psc/eco/6_final.def"
