@@ -2,7 +2,7 @@ Design review
 =============
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
-DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, and P-n from the project's own work.
+DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, and P-n from the project's own work.
 A test named here is a run of the top-level testbench (``+test=NAME``), a case is one of its directed steps, a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
@@ -270,6 +270,26 @@ The status column says what was run.
      - minor
      - None in the layout. Run record R11 places 192 of the tracks on M6 over the abutting odd data banks of ways 1 and 2, where only M6 runs east to west, and traces the growth to the image store queue bypass of L-1. Every edge kept free tracks, and detailed routing ended with no violation.
      - run R11; ``make report-congestion``
+   * - C-1
+     - Static drop of the compact outline. The plan scaled release 1.0's 2.12% by the ratio of the dies (1.26), but the standard cells get denser by more than that: 7,966 um2 of cells in about 12,400 um2 of free core in trial D against 8,151 um2 in about 20,200 um2 in release 1.0, a factor of 1.6, and in the band north of the banks the free area falls from about 11,100 to 5,900 um2. If the worst drop follows the cells, it reaches 3.4% against the limit of 3%.
+     - major
+     - None needed in the grid. The compact layout was routed with release 1.0's grid and the sign-off IR check read it before the grid was frozen: the worst drop is 1.90% on VDD and 1.79% on VSS, against 1.90% and 2.12% in release 1.0. The average drop on VDD rose from 1.43 to 2.60 mV, as the denser cells predict, but the worst points in both layouts lie at the tag macros' supply pins, where their stated power sets the drop. The fallback of denser M5 straps over the band stays unused.
+     - ir check of the compact sign-off, runs R14 and R15
+   * - C-2
+     - The plan said the insertion delay falls a little, while trial D's tree at global route reached 298.6 ps at SS against 284.3 ps in release 1.0's final own check, which would cost every output port its share of the budget.
+     - minor
+     - The specification now quotes the trial's latencies instead of a wire-length argument and states that an output loses what the latest register's clock gains. The final compact tree has an insertion delay of 276.5 ps and a skew of 49.2 ps at SS with the SRAM pins (release 1.0: 284.3 ps and 69.0 ps).
+     - own clock tree check and insertion report on the compact layout, run R14; slack check of the compact sign-off
+   * - C-3
+     - The plan's macro positions, rounded to 0.01 um, added up to 246.14 um against a 246.132 um core, put the east image store column past the core edge, and left abutting banks off the site grid.
+     - minor
+     - None in the layout: the floorplan script snaps every origin to the site grid and puts the east column at the core edge, and the floorplan check finds every macro inside the core and apart. The specification gives the sizes that the flow's log prints.
+     - floorplan check of the compact layout (CI step compact-floorplan)
+   * - C-4
+     - The plan counted 13,577 um2 of macros, which leaves out the four tags (272 um2), and gave release 1.0's 114 um for the image store stack where the compact stack is 120.3 um tall.
+     - minor
+     - Corrected in the specification: 13,849 um2 of macros and 7,879 um2 of standard cells in release 1.0. The utilization of 67.6% was computed from the netlist with every macro and is unchanged.
+     - floorplan check and own utilization check of the compact layout
 
 Directed cases of the pipeline model
 ------------------------------------

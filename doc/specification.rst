@@ -514,8 +514,10 @@ The via stacks from M5 to M8 use seven rows of cuts, which keeps their M6 pads u
 The static drop is held within 3% per rail with 2.0 mW per data bank, 0.6 mW per 64x64 macro and 0.4 mW per tag macro added to the cells' power.
 
 The compact outline keeps the same grid and pitches.
-The same power over 80% of the area raises the current density by a factor of 1.26, so release 1.0's worst drop of 2.12% scales to about 2.7%, within the 3% limit with little to spare.
-If sign-off reads more, the M5 straps' pitch is halved over the band north of the banks, where the tags lie furthest from a via stack.
+The same power over 80% of the area raises the mean current density by a factor of 1.26, and the standard cells alone become 1.6 times denser in the free core (review row C-1).
+The sign-off IR check read the first routed compact layout before the grid was frozen: 1.90% on VDD and 1.79% on VSS, against 1.90% and 2.12% in release 1.0, with the mean drop on VDD up from 1.43 to 2.60 mV (run R14).
+In both layouts the worst points lie at the tag macros' supply pins (x 89.1 um in the compact layout, 121.7 um in release 1.0), where the macros' stated power, not the cells, sets the drop, so the grid stays as it is.
+If a later change reads more, the M5 straps' pitch can be halved over the band north of the banks.
 
 Test
 ----
