@@ -22,8 +22,12 @@ measure_cells "before the ECO"
 remove_fillers
 
 # Repair limits, setup and hold on the extracted wires
-# The extracted wires read within a few ps of sign-off, so hold repair keeps only a small margin here.
+# The extracted wires read within a few ps of sign-off, so hold repair keeps only a small margin here. A
+# configuration may also give setup a margin (ECO_SETUP_MARGIN).
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup

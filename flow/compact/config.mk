@@ -30,5 +30,7 @@ export PRE_IO_PLACEMENT_TCL = $(COMPACT_DIR)/pins.tcl
 export PIN_ORDER            = $(COMPACT_DIR)/pins.txt
 
 # ECO
-# The ECO repairs hold at FF to 11 ps on extracted wires, so that sign-off keeps release 1.0's 8.7 ps.
-export ECO_HOLD_MARGIN = 11
+# The ECO repairs hold at FF to 11 ps and setup at SS to 45 ps on extracted wires, so that sign-off keeps release
+# 1.0's 8.7 ps of hold and 49.9 ps of setup. Sign-off reads setup about 9 ps better than the flow's own report.
+export ECO_HOLD_MARGIN  = 11
+export ECO_SETUP_MARGIN = 45
