@@ -274,7 +274,7 @@ The status column says what was run.
      - Static drop of the compact outline. The plan scaled release 1.0's 2.12% by the ratio of the dies (1.26), but the standard cells get denser by more than that: 7,966 um2 of cells in about 12,400 um2 of free core in trial D against 8,151 um2 in about 20,200 um2 in release 1.0, a factor of 1.6, and in the band north of the banks the free area falls from about 11,100 to 5,900 um2. If the worst drop follows the cells, it reaches 3.4% against the limit of 3%.
      - major
      - None needed in the grid. The compact layout was routed with release 1.0's grid and the sign-off IR check read it before the grid was frozen: the worst drop is 1.90% on VDD and 1.79% on VSS, against 1.90% and 2.12% in release 1.0. The average drop on VDD rose from 1.43 to 2.60 mV, as the denser cells predict, but the worst points in both layouts lie at the tag macros' supply pins, where their stated power sets the drop. The fallback of denser M5 straps over the band stays unused.
-     - ir check of the compact sign-off, runs R14 and R15
+     - ir check of the compact sign-off, runs R14 to R16
    * - C-2
      - The plan said the insertion delay falls a little, while trial D's tree at global route reached 298.6 ps at SS against 284.3 ps in release 1.0's final own check, which would cost every output port its share of the budget.
      - minor

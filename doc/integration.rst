@@ -4,13 +4,14 @@ Integration notes
 These notes are for you when you place ``psc`` in a graphics engine as a hard block.
 They cover what the engine top must provide and what it receives.
 The ports and their behaviour are specified in the interface document, and every figure below names the run that measured it (see the runs table).
-They describe release 1.0 (commit 6c396d7).
-Later commits changed the testbench, the protocol models and the documents but no view, and run R12 rebuilt the layout with the same figures.
+They describe release 1.0 (commit 6c396d7), and the last section gives what differs in release 1.1, the same block in a compact outline.
+Later commits changed the testbench, the protocol models, the flow scripts and the documents but no view of release 1.0, and runs R12 and R16 rebuilt its layout with the same figures.
 
 Views
 -----
 
 ``make views`` builds every view from a clean checkout into ``build/flow/views``.
+The timing models, the LEF, the constraints and the insertion and power reports are also committed in ``handoff/psc``, and sign-off's rebuilt check compares them with every new build.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,59 @@ Estimates
 The SRAM macros have only a typical timing view, which the constraints derate by 10% at every corner.
 Every path into or out of a macro, the insertion delay at the SRAM clock pins and the timing models' arcs that pass through a macro are therefore estimates.
 The static drop rests on the macros' stated power rather than on a measured one, and is an estimate too.
+
+Release 1.1: compact outline
+----------------------------
+
+Release 1.1 is release 1.0's netlist laid out again in a 2:1 outline of 80% of the area.
+It has the same RTL, ports, constraints, clocks, resets, ring protocol and power figures, and the sign-off configuration ``psc-compact`` checks that every port keeps its edge and its place in release 1.0's order.
+``make compact-views`` builds its views into ``build/compact/views``, and the small ones are committed in ``handoff/psc-compact``.
+The figures below are those of run R14 on the compact layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Die
+     - 277.668 x 140.130 um, 38,909.6 um2
+     - 248.940 x 124.470 um, 30,985.6 um2
+   * - Core
+     - 274.860 x 137.430 um
+     - 246.132 x 121.770 um, with the same margins
+   * - Pins
+     - as in Outline and pins
+     - the same edges and order; west and east pins at release 1.0's share of the edge height, AXI pins at their scaled offset from the fill buffer's middle, ``clk`` at the middle of the north edge
+   * - Supply
+     - M9 straps at a pitch of 10.8 um, 25 pairs
+     - the same straps and pitch, 23 pairs; static drop 1.90% on VDD and 1.79% on VSS
+   * - ``clk`` insertion, SS flops min / max / mean
+     - 222.6 / 261.3 / 242.7 ps
+     - 235.2 / 268.8 / 250.2 ps
+   * - ``clk`` insertion, SS SRAM pins min / max / mean
+     - 216.3 / 271.9 / 238.9 ps
+     - 233.4 / 264.4 / 249.9 ps
+   * - ``clk`` insertion, TT flops min / max / mean
+     - 164.4 / 195.8 / 181.2 ps
+     - 173.0 / 204.7 / 186.5 ps
+   * - ``clk`` insertion, FF flops min / max / mean
+     - 129.5 / 161.1 / 147.7 ps
+     - 136.4 / 170.0 / 151.2 ps
+   * - ``ring_clk`` insertion, SS / TT / FF mean
+     - 101.2 / 77.6 / 64.6 ps
+     - 95.7 / 72.8 / 60.0 ps
+   * - Timing models against the flat layout
+     - 0.65, 1.92 and 2.12 ps at SS, TT and FF
+     - 0.67, 0.50 and 0.58 ps at SS, TT and FF
+   * - Scan chains
+     - eight chains, stitched by location
+     - the same lengths and inverted ends, but the flops of each chain follow the compact placement, so test patterns must be generated from release 1.1's netlist
+   * - Idle power
+     - 0.959 of 30.020 mW, 3.19%
+     - 0.986 of 30.343 mW, 3.25%
+
+Balance ``clk`` with release 1.1's own means, which are 3.5 to 7.5 ps later than release 1.0's.
+Its timing models carry that latency, so a top timed with them needs no further setting, but a top that swaps one release for the other must take the new means and the new LEF together.
+The hold slack inside the block and at its ports is given in the README's table for each release, and the advice of the Timing section holds for both.

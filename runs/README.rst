@@ -156,3 +156,25 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 7,879
      - 57,891
      - ``r12_release_repeat.rst``
+   * - R13
+     - b22fea9, settings on the command line
+     - compact outline, five trials to global route
+     - +17.1 to +24.6 (flow)
+     - 0
+     - +10.0 (flow)
+     - 326 to 887
+     - 0 in B and C
+     - 7,936 to 7,966 (B to E)
+     - 58,946 to 59,541 (B to E)
+     - ``r13_compact_trials.rst``
+   * - R14
+     - 63a6416
+     - compact layout, first attempt, sign-off groups
+     - +45.6
+     - 0
+     - +12.3
+     - 326
+     - 0 (router)
+     - 8,076
+     - 61,426
+     - ``r14_compact_layout.rst``
