@@ -15,7 +15,6 @@ DEADLOCK_messages := stuck
 DEADLOCK_pipeline := off
 DEADLOCK_pipeline-liveness := off
 SOURCE_pipeline-liveness := $(BUILD)/pipeline-liveness.m
-LIMIT_pipeline-liveness := 600
 
 .PHONY: all $(MODELS) pipeline-liveness counterexamples clean
 
@@ -26,10 +25,19 @@ all: $(MODELS:%=$(BUILD)/%.status) $(BUILD)/queue.status
 $(MODELS) pipeline-liveness: %: $(BUILD)/%.status
 	@! grep -q FAIL $<
 
-# The pipeline model with the liveness property takes close to five minutes, so it stays outside all.
-$(BUILD)/pipeline-liveness.m: $(MODEL_DIR)pipeline.m
+# The pipeline model with the liveness property, outside all because it adds minutes to it. At full size its check of
+# the property ran past five minutes, so it runs a smaller model: the prefetch comes with the first bind at the latest
+# and the invalidate with the third, every size staying as it is (Protocol models, section Running the models).
+LIVENESS_CUT := s/^  PREFETCH_BY_BIND: BINDS;/  PREFETCH_BY_BIND: 0;/; \
+                s/^  INVALIDATE_BY_BIND: BINDS;/  INVALIDATE_BY_BIND: 2;/
+
+$(BUILD)/pipeline-liveness.m: $(MODEL_DIR)pipeline.m $(MODEL_DIR)Makefile
 	@mkdir -p $(BUILD)
-	@{ cat $<; printf '\nliveness "every accepted bind completes"\n  AllAcceptedDone();\n'; } > $@
+	@sed '$(LIVENESS_CUT)' $< > $@.cut
+	@if [ $$(diff $< $@.cut | grep -c '^>') -ne 2 ]; then \
+	  echo "model pipeline-liveness: the cut did not find both bounds in $<"; rm -f $@.cut; exit 1; fi
+	@{ cat $@.cut; printf '\nliveness "every accepted bind completes"\n  AllAcceptedDone();\n'; } > $@
+	@rm -f $@.cut
 
 $(BUILD)/pipeline-liveness.status: $(BUILD)/pipeline-liveness.m
 

@@ -9,6 +9,11 @@ const
   INVALIDATES: 1;
   PAIRS: 2;
 
+  -- The latest bind that the prefetch, and the invalidate, may come with: each is presented only while at most that
+  -- many binds have been accepted. BINDS leaves them free. The liveness run narrows them to cut its states.
+  PREFETCH_BY_BIND: BINDS;
+  INVALIDATE_BY_BIND: BINDS;
+
   -- The RTL's rules. The Makefile edits these to run the rules as first written and see their counterexamples.
   RELEASE_AT_RETIRE: true;
   START_WAITS_FOR_ADDRESS: false;
@@ -829,13 +834,21 @@ end;
 function PrefetchReady(): boolean;
 begin
   return now.prefetchesLeft > 0 & !now.prefetchProbe.pending
-       & !(now.probe.valid & now.probe.prefetch);
+       & !(now.probe.valid & now.probe.prefetch)
+       & now.accepted <= PREFETCH_BY_BIND;
 end;
 
+function InvalidateReady(): boolean;
+begin
+  return INVALIDATES > 0 & now.inv.state = I_FREE & now.accepted <= INVALIDATE_BY_BIND;
+end;
+
+-- A prefetch or invalidate that can no longer be presented is not left to send.
 function RequestsLeft(): boolean;
 begin
-  return now.accepted < BINDS | now.prefetchesLeft > 0
-       | (INVALIDATES > 0 & now.inv.state = I_FREE);
+  return now.accepted < BINDS
+       | (now.prefetchesLeft > 0 & now.accepted <= PREFETCH_BY_BIND)
+       | InvalidateReady();
 end;
 
 procedure Cycle(fillOn: boolean; fe: Entry; bad: boolean; version: Epoch;
@@ -916,7 +929,7 @@ end;
 
 ruleset ih: Handle do
   rule "present invalidate"
-    !now.request.latched & INVALIDATES > 0 & now.inv.state = I_FREE
+    !now.request.latched & InvalidateReady()
   ==>
   begin
     Present(true, false, false);
@@ -946,7 +959,7 @@ end;
 
 ruleset ih: Handle; bh: Handle do
   rule "present invalidate and bind"
-    !now.request.latched & INVALIDATES > 0 & now.inv.state = I_FREE
+    !now.request.latched & InvalidateReady()
     & now.accepted < BINDS
   ==>
   begin
@@ -958,7 +971,7 @@ end;
 
 ruleset ih: Handle; ph: Handle do
   rule "present invalidate and prefetch"
-    !now.request.latched & INVALIDATES > 0 & now.inv.state = I_FREE
+    !now.request.latched & InvalidateReady()
     & PrefetchReady()
   ==>
   begin
@@ -981,7 +994,7 @@ end;
 
 ruleset ih: Handle; bh: Handle; ph: Handle do
   rule "present invalidate, bind and prefetch"
-    !now.request.latched & INVALIDATES > 0 & now.inv.state = I_FREE
+    !now.request.latched & InvalidateReady()
     & now.accepted < BINDS & PrefetchReady()
   ==>
   begin
