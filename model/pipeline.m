@@ -1062,6 +1062,18 @@ cover "a fill waits while every way is held"
     now.entries[e].state = E_RETURNED & forall w: Way do Held(w) end
   end;
 
+-- Both ways held while a third bind's fill waits for one, the pressure of the hold-for-any-waiter trace. It needs
+-- three binds and three handles.
+cover "a third bind's probe fill waits while two other binds hold both ways"
+  Holders(now) = 2 & (forall w: Way do Held(w) end)
+  & exists e: Entry do
+      now.entries[e].state = E_RETURNED & now.entries[e].kind = K_PROBE & !now.entries[e].failed
+      & exists b: BindId do
+          now.binds[b].state = B_QUEUED & now.binds[b].linked & now.binds[b].link = e
+          & !exists w: Way do now.ways[w].holder[b] end
+        end
+    end;
+
 cover "an error fill reaches its bind"
   now.aligner.valid & now.aligner.empty;
 
