@@ -83,9 +83,11 @@ queue: $(BUILD)/queue.status
 $(BUILD)/queue.status: $(BUILD)/queue FORCE
 	@rm -f $@
 	@echo "model queue: $(QUEUE_LANES) lanes, depth $(QUEUE_DEPTH), at most $(LIMIT) s"
-	@timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) $(QUEUE_DEPTH) > $(BUILD)/queue.log 2>&1; rc=$$?; \
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) $(QUEUE_DEPTH) > $(BUILD)/queue.log 2>&1; rc=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$rc -eq 0 ] && grep -q 'NEVER FULL' $(BUILD)/queue.log; then \
-	  echo "model queue: PASS ($$(grep -o '[0-9]* states reached, deepest queue count [0-9]*' $(BUILD)/queue.log))" | tee $@; \
+	  echo "model queue: PASS ($$(grep -o '[0-9]* states reached, deepest queue count [0-9]*' $(BUILD)/queue.log) in $$seconds s)" | tee $@; \
 	else \
 	  echo "model queue: FAIL (exit code $$rc, see $(BUILD)/queue.log)" | tee $@; \
 	fi
@@ -151,9 +153,11 @@ $(BUILD)/variants/%.status: FORCE
 	  --output $(BUILD)/variants/$*.c $(BUILD)/variants/$*.m \
 	  && $(CC) -O2 -mcx16 -o $(BUILD)/variants/$* $(BUILD)/variants/$*.c -lpthread \
 	  || { echo "variant $*: MISSING (build failed)" | tee $@; exit 0; }
-	@timeout $(LIMIT) $(BUILD)/variants/$* > $(BUILD)/variants/$*.log 2>&1; \
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $(BUILD)/variants/$* > $(BUILD)/variants/$*.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
 	if grep -A2 'error trace for the error' $(BUILD)/variants/$*.log | grep -q '$($*_EXPECT)'; then \
-	  echo "variant $*: REPRODUCED ($($*_EXPECT), trace in $(BUILD)/variants/$*.log)" | tee $@; \
+	  echo "variant $*: REPRODUCED ($($*_EXPECT) in $$seconds s, trace in $(BUILD)/variants/$*.log)" | tee $@; \
 	else \
 	  echo "variant $*: MISSING (expected: $($*_EXPECT))" | tee $@; \
 	fi
@@ -163,9 +167,11 @@ $(BUILD)/variants/queue-depth-5.status: $(BUILD)/queue FORCE
 	@mkdir -p $(BUILD)/variants
 	@rm -f $@
 	@echo "variant queue-depth-5: checking the write queue with 5 entries"
-	@timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) 5 > $(BUILD)/variants/queue-depth-5.log 2>&1; \
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) 5 > $(BUILD)/variants/queue-depth-5.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
 	if grep -q 'FULL (a lane cycle finds the queue full)' $(BUILD)/variants/queue-depth-5.log; then \
-	  echo "variant queue-depth-5: REPRODUCED (a lane cycle finds the queue full, trace in $(BUILD)/variants/queue-depth-5.log)" | tee $@; \
+	  echo "variant queue-depth-5: REPRODUCED (a lane cycle finds the queue full in $$seconds s, trace in $(BUILD)/variants/queue-depth-5.log)" | tee $@; \
 	else \
 	  echo "variant queue-depth-5: MISSING (expected: a full queue)" | tee $@; \
 	fi
