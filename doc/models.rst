@@ -18,6 +18,7 @@ From the repository root, run:
    make -C model
 
 Each model is turned into C, compiled with ``-O2 -mcx16`` and run with four threads and a limit of 300 s.
+The requirements cut down a protocol model that runs past five minutes, so every run below, the queue search and each counterexample included, has that limit, and a run aborted at the limit fails.
 The queue search is compiled with ``-O2`` and run with the RTL's six lanes and queues of six entries.
 A line per model reports PASS or FAIL, and the target exits non-zero when a model reports an error, misses a cover, fails to build or is aborted at the limit, or when the queue search finds a full queue.
 Generated C, checkers and logs go to ``build/model/``.
@@ -26,9 +27,9 @@ Two further targets are not part of the default run:
 
 * ``make -C model counterexamples`` runs each rule as first written (see Counterexamples) on one thread, so that Rumur reports the shortest trace, and checks that the expected error appears.
   It also runs the queue search with queues of five entries, which must find a full queue.
-  All nine reproduced in 385 s.
-* ``make -C model pipeline-liveness`` runs the pipeline model with the liveness property added, with a limit of 600 s.
-  It took 519 s, over the limit of the default run, which is why the default run checks the pipeline for states without progress instead.
+  All nine reproduced, in 8 min 8 s in all, most of it generating and compiling the checkers; the longest check, ``probe-when-held``, took 41 s, and each line gives the seconds of its check.
+* ``make -C model pipeline-liveness`` runs a smaller pipeline model with the liveness property added, with the same limit of 300 s (see Liveness run).
+  It stays out of the default run, which it would lengthen by over three minutes, and which checks the pipeline for states without progress instead.
 
 Size
 ----
@@ -63,13 +64,14 @@ Both models hold one set, the smallest size at which requests collide.
      - 8
      - 2 (pipeline model)
 
-The request counts are totals for a run, and the environment may send them in any order and at any time.
+The request counts are totals for a run, and the environment may send them in any order and at any time, except in the liveness run, which bounds when the prefetch and the invalidate may come (see Liveness run).
 Three binds are needed because one counterexample (hold-for-any-waiter below) needs an oldest bind and two younger binds holding both ways.
 
 Results
 -------
 
-These runs used the models as checked in, on the 15-core development machine while other jobs ran on it.
+These figures were measured on this machine (15 cores) on four threads, with the models as checked in: ``make -C model`` and ``make -C model pipeline-liveness`` ran side by side, and ``make -C model counterexamples`` after them, while other people's jobs were running on the machine at times.
+Check time is the checker's own run, from the status line that each target prints.
 
 .. list-table::
    :header-rows: 1
@@ -82,26 +84,27 @@ These runs used the models as checked in, on the 15-core development machine whi
    * - ``messages``
      - 2,839,246
      - 12,026,586
-     - 110 s
+     - 114 s
      - pass
    * - ``pipeline``
      - 3,185,470
      - 9,209,996
-     - 83 s
+     - 95 s
      - pass
    * - ``pipeline-liveness``
-     - 3,185,470
-     - 9,209,996
-     - 519 s
-     - pass
+     - 1,060,262
+     - 2,976,968
+     - 206 s
+     - pass, on the smaller model of the Liveness run
    * - ``queue``
      - 19,857
      - 
-     - 17 s
+     - 16 s
      - pass, deepest queue 6 entries
 
-``make -C model`` took 4 min 29 s in all, generation and compilation included.
-Every cover of both models was reached, so the runs saw, among others, a marked fill awaited by a bind older than its invalidate, a fill waiting while every way was held, an error fill reaching its bind through a probe, two binds holding ways, the next lookup overlapping the last pair, a lookup that compares while an install of its handle may write its tag, and a bind looked up again after its entry retired.
+``make -C model`` took 4 min 53 s in all, generation and compilation included.
+The same runs made earlier the same day gave 115 s for ``messages``, 89 s for ``pipeline`` and, at full size, 584 s for ``pipeline-liveness``, which an earlier record gives as 519 s.
+Every cover of both models was reached, so the runs saw, among others, a marked fill awaited by a bind older than its invalidate, a fill waiting while every way was held, a third bind's probe fill waiting while two other binds held both ways, an error fill reaching its bind through a probe, two binds holding ways, the next lookup overlapping the last pair, a lookup that compares while an install of its handle may write its tag, and a bind looked up again after its entry retired.
 Before the pipeline model took the RTL's timing, it checked the first specification's waits, in which no entry was freed and no install finished while a lookup compared, and passed at 1,547,761 states.
 
 Checks
@@ -124,7 +127,7 @@ Checks
    * - Tables
      - In the pipeline model, a waiting bind must name a busy entry that waits for it, and a bind's link must name a busy entry of its handle.
    * - Deadlock
-     - The message model checks the liveness property that every accepted bind completes, which Rumur proves by showing that a state with every bind complete is reachable from every state. It also reports any state in which no rule can fire before the run is over. The pipeline model reports an error when an idle cycle changes nothing while work is pending and no fetch is outstanding.
+     - The message model checks the liveness property that every accepted bind completes, which Rumur proves by showing that a state with every bind complete is reachable from every state. It also reports any state in which no rule can fire before the run is over. The pipeline model reports an error when an idle cycle changes nothing while work is pending and no fetch is outstanding, and its liveness run checks the property on the smaller model of the Liveness run.
 
 Memory is modelled by a version per handle.
 An invalidate changes its handle's memory when it is accepted, and a fill returns any version between the one current when its read address was sent and the one current at its last beat.
@@ -222,6 +225,44 @@ The stalls are those of the RTL, as the Specification states them in its section
 * the prefetch ready stays low while a prefetch waits for its probe
 
 An install may start while the lookup addresses the macros, since the compare sees the valid bit cleared, and the model allows it in the cycle after a hit too, where the RTL waits for the pseudo-LRU update, so the model covers more orders than the RTL takes.
+
+Liveness run
+------------
+
+At full size the pipeline model with the liveness property took 584 s, and 519 s in an earlier record, past the five minutes that the requirements allow.
+Its search took 82 s of that on four threads.
+The rest is Rumur's final pass, which proves the property state by state on one thread, however many threads the search has, so its time grows with the number of states.
+
+The liveness run therefore checks a smaller model, and it cuts when requests may come, not the sizes.
+Two constants at the top of the pipeline model, ``PREFETCH_BY_BIND`` and ``INVALIDATE_BY_BIND``, name the latest bind that the prefetch and the invalidate may come with: each is presented only while at most that many binds have been accepted.
+The model as checked in sets both to ``BINDS``, which bounds nothing, and the safety run has the same 3,185,470 states and 9,209,996 rules fired as before the constants were added.
+The liveness run sets them to 0 and 2, so the prefetch comes with B0 at the latest and the invalidate with B2 at the latest.
+Handles, ways, entries, binds, pairs and request counts keep the sizes of the Size section.
+The run has 1,060,262 states and took 206 s beside the default run and 194 s alone, and the same model without its newest cover took 214 s in a trial run, so it stays near two thirds of the limit.
+
+What the cut leaves out.
+The liveness run no longer reaches an order in which the prefetch is accepted after the edge that accepts B0, or the invalidate after the edge that accepts B2.
+So no prefetch arrives after B0's edge, when binds are already queued, in flight or complete, and every invalidate comes before B2 or with it: none comes after all three binds, so none finds every bind older.
+The prefetch's probe, fetch and fill still happen at any later edge, since its probe waits for the tag port and the fabric returns its fill at any edge, but the cases that need a late prefetch thin out.
+The cover "a prefetch waits for the tag port" is hit in 60 states against 85,608 at full size, and the cover "a marked fill waits for a bind older than the invalidate" in 41,463 against 143,114.
+The liveness property is proved only inside this window.
+A cycle in which work moves but a bind never completes, and which needs a late prefetch or an invalidate after the last bind, would not be found.
+Outside the window the full-size safety run still searches every state for errors and for an idle cycle that changes nothing while work is pending and no fetch is outstanding, and the message model checks the liveness property at full size, but no run checks the liveness property on the pipeline's cycles there.
+
+Why the remaining model still covers the cases this document lists.
+It keeps three handles and three binds, the sizes that the Size section needs, and every cover of the pipeline model is still hit in the liveness run, with 464 states for "a third bind's probe fill waits while two other binds hold both ways".
+Every pipeline trace under Counterexamples has the prefetch at or before B0 and the invalidate at or before B2, so each fits the window.
+Each of the six pipeline variants, run on the smaller model on one thread, still gave its expected error with a trace as long as at full size.
+Four gave the same trace.
+For ``discard-in-compare`` Rumur reported another trace of the same length, in which an error fill takes the place of the invalidate, the case that its text names as failing in the same way, and for ``free-in-probe-compare`` one of the same length without the invalidate.
+These six runs are not part of ``make -C model counterexamples``, which runs the variants at full size.
+
+Other cuts were measured and not taken.
+Two handles gave 1,242,225 states and a liveness run of 200 s, but never reach a fill waiting while both ways hold two other handles, nor the third bind's probe fill above.
+Two binds gave 206,255 states and also miss that cover.
+No prefetch gave 187,421 states and leaves the prefetch out.
+One word pair per bind still gave about 2.75 million states, too many.
+Bounding the prefetch alone, with the invalidate free, gave 1,360,073 states and 278 s, too close to the limit.
 
 Counterexamples
 ---------------
@@ -380,4 +421,4 @@ What the models leave out
 * The cycle after a hit, in which the RTL starts no install while the pseudo-LRU bits are updated. The model lets an install start there.
 * Resets, the enable and prefetch enable bits, the error counter, the expander, image store, drain and ring.
 * Memory changed without an invalidate.
-* Livelock in the pipeline model, except in the optional ``pipeline-liveness`` run.
+* Livelock in the pipeline model, except in the optional ``pipeline-liveness`` run, which checks it only for the request orders of its window (see Liveness run).

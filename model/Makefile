@@ -27,7 +27,7 @@ $(MODELS) pipeline-liveness: %: $(BUILD)/%.status
 
 # The pipeline model with the liveness property, outside all because it adds minutes to it. At full size its check of
 # the property ran past five minutes, so it runs a smaller model: the prefetch comes with the first bind at the latest
-# and the invalidate with the third, every size staying as it is (Protocol models, section Running the models).
+# and the invalidate with the third, every size staying as it is (Protocol models, section Liveness run).
 LIVENESS_CUT := s/^  PREFETCH_BY_BIND: BINDS;/  PREFETCH_BY_BIND: 0;/; \
                 s/^  INVALIDATE_BY_BIND: BINDS;/  INVALIDATE_BY_BIND: 2;/
 
