@@ -15,7 +15,6 @@ DEADLOCK_messages := stuck
 DEADLOCK_pipeline := off
 DEADLOCK_pipeline-liveness := off
 SOURCE_pipeline-liveness := $(BUILD)/pipeline-liveness.m
-LIMIT_pipeline-liveness := 600
 
 .PHONY: all $(MODELS) pipeline-liveness counterexamples clean
 
@@ -26,10 +25,19 @@ all: $(MODELS:%=$(BUILD)/%.status) $(BUILD)/queue.status
 $(MODELS) pipeline-liveness: %: $(BUILD)/%.status
 	@! grep -q FAIL $<
 
-# The pipeline model with the liveness property takes close to five minutes, so it stays outside all.
-$(BUILD)/pipeline-liveness.m: $(MODEL_DIR)pipeline.m
+# The pipeline model with the liveness property, outside all because it adds minutes to it. At full size its check of
+# the property ran past five minutes, so it runs a smaller model: the prefetch comes with the first bind at the latest
+# and the invalidate with the third, every size staying as it is (Protocol models, section Liveness run).
+LIVENESS_CUT := s/^  PREFETCH_BY_BIND: BINDS;/  PREFETCH_BY_BIND: 0;/; \
+                s/^  INVALIDATE_BY_BIND: BINDS;/  INVALIDATE_BY_BIND: 2;/
+
+$(BUILD)/pipeline-liveness.m: $(MODEL_DIR)pipeline.m $(MODEL_DIR)Makefile
 	@mkdir -p $(BUILD)
-	@{ cat $<; printf '\nliveness "every accepted bind completes"\n  AllAcceptedDone();\n'; } > $@
+	@sed '$(LIVENESS_CUT)' $< > $@.cut
+	@if [ $$(diff $< $@.cut | grep -c '^>') -ne 2 ]; then \
+	  echo "model pipeline-liveness: the cut did not find both bounds in $<"; rm -f $@.cut; exit 1; fi
+	@{ cat $@.cut; printf '\nliveness "every accepted bind completes"\n  AllAcceptedDone();\n'; } > $@
+	@rm -f $@.cut
 
 $(BUILD)/pipeline-liveness.status: $(BUILD)/pipeline-liveness.m
 
@@ -75,9 +83,11 @@ queue: $(BUILD)/queue.status
 $(BUILD)/queue.status: $(BUILD)/queue FORCE
 	@rm -f $@
 	@echo "model queue: $(QUEUE_LANES) lanes, depth $(QUEUE_DEPTH), at most $(LIMIT) s"
-	@timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) $(QUEUE_DEPTH) > $(BUILD)/queue.log 2>&1; rc=$$?; \
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) $(QUEUE_DEPTH) > $(BUILD)/queue.log 2>&1; rc=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$rc -eq 0 ] && grep -q 'NEVER FULL' $(BUILD)/queue.log; then \
-	  echo "model queue: PASS ($$(grep -o '[0-9]* states reached, deepest queue count [0-9]*' $(BUILD)/queue.log))" | tee $@; \
+	  echo "model queue: PASS ($$(grep -o '[0-9]* states reached, deepest queue count [0-9]*' $(BUILD)/queue.log) in $$seconds s)" | tee $@; \
 	else \
 	  echo "model queue: FAIL (exit code $$rc, see $(BUILD)/queue.log)" | tee $@; \
 	fi
@@ -143,9 +153,11 @@ $(BUILD)/variants/%.status: FORCE
 	  --output $(BUILD)/variants/$*.c $(BUILD)/variants/$*.m \
 	  && $(CC) -O2 -mcx16 -o $(BUILD)/variants/$* $(BUILD)/variants/$*.c -lpthread \
 	  || { echo "variant $*: MISSING (build failed)" | tee $@; exit 0; }
-	@timeout $(LIMIT) $(BUILD)/variants/$* > $(BUILD)/variants/$*.log 2>&1; \
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $(BUILD)/variants/$* > $(BUILD)/variants/$*.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
 	if grep -A2 'error trace for the error' $(BUILD)/variants/$*.log | grep -q '$($*_EXPECT)'; then \
-	  echo "variant $*: REPRODUCED ($($*_EXPECT), trace in $(BUILD)/variants/$*.log)" | tee $@; \
+	  echo "variant $*: REPRODUCED ($($*_EXPECT) in $$seconds s, trace in $(BUILD)/variants/$*.log)" | tee $@; \
 	else \
 	  echo "variant $*: MISSING (expected: $($*_EXPECT))" | tee $@; \
 	fi
@@ -155,9 +167,11 @@ $(BUILD)/variants/queue-depth-5.status: $(BUILD)/queue FORCE
 	@mkdir -p $(BUILD)/variants
 	@rm -f $@
 	@echo "variant queue-depth-5: checking the write queue with 5 entries"
-	@timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) 5 > $(BUILD)/variants/queue-depth-5.log 2>&1; \
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $(BUILD)/queue $(QUEUE_LANES) 5 > $(BUILD)/variants/queue-depth-5.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
 	if grep -q 'FULL (a lane cycle finds the queue full)' $(BUILD)/variants/queue-depth-5.log; then \
-	  echo "variant queue-depth-5: REPRODUCED (a lane cycle finds the queue full, trace in $(BUILD)/variants/queue-depth-5.log)" | tee $@; \
+	  echo "variant queue-depth-5: REPRODUCED (a lane cycle finds the queue full in $$seconds s, trace in $(BUILD)/variants/queue-depth-5.log)" | tee $@; \
 	else \
 	  echo "variant queue-depth-5: MISSING (expected: a full queue)" | tee $@; \
 	fi
