@@ -253,7 +253,7 @@ The status column says what was run.
    * - H-1
      - The specification let an install's tag write wait only for a lookup's address cycle, yet said that no install finishes and no entry is freed while a lookup compares. The RTL writes the tag in the compare cycle and frees the entry one edge later, while the pipeline model freed it at the tag write, so the model's counterexample for M-5 did not apply to the RTL and its proofs did not cover the RTL's timing.
      - serious
-     - The pipeline model took the RTL's timing: every entry that ends retires for one cycle, a tag write may meet a compare, and an install starts only outside a compare. It passed at 3,185,470 states, with liveness, and its variant ``release-at-finish`` shows the M-5 trace once the entry is freed at the tag write. The specification's rule for same-edge hazards now states the retire state, and the RTL is unchanged.
+     - The pipeline model took the RTL's timing: every entry that ends retires for one cycle, a tag write may meet a compare, and an install starts only outside a compare. It passed at 3,185,470 states, and with liveness on a model that bounds when the prefetch and the invalidate may come (models document, Liveness run), and its variant ``release-at-finish`` shows the M-5 trace once the entry is freed at the tag write. The specification's rule for same-edge hazards now states the retire state, and the RTL is unchanged.
      - pipeline model and variant ``release-at-finish``; test ``miss``, case ``install_finish_at_lookup`` (at the meeting lag the first unit write comes 13 edges after acceptance, the hit latency of 10 plus 3 for the second lookup, with one AXI read and one miss)
    * - H-2
      - Coverage missed a full image store write queue, the expander stall that DR-1 relies on, and a lookup miss that finds no free miss entry and must look up again (one branch of each).

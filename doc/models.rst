@@ -18,7 +18,7 @@ From the repository root, run:
    make -C model
 
 Each model is turned into C, compiled with ``-O2 -mcx16`` and run with four threads and a limit of 300 s.
-The requirements cut down a protocol model that runs past five minutes, so every run below, the queue search and each counterexample included, has that limit, and a run aborted at the limit fails.
+A model run must finish within five minutes, so every run below, the queue search and each counterexample included, has that limit, and a run aborted at the limit fails.
 The queue search is compiled with ``-O2`` and run with the RTL's six lanes and queues of six entries.
 A line per model reports PASS or FAIL, and the target exits non-zero when a model reports an error, misses a cover, fails to build or is aborted at the limit, or when the queue search finds a full queue.
 Generated C, checkers and logs go to ``build/model/``.
@@ -70,7 +70,7 @@ Three binds are needed because one counterexample (hold-for-any-waiter below) ne
 Results
 -------
 
-These figures were measured on this machine (15 cores) on four threads, with the models as checked in: ``make -C model`` and ``make -C model pipeline-liveness`` ran side by side, and ``make -C model counterexamples`` after them, while other people's jobs were running on the machine at times.
+These figures were measured on this machine (15 cores) on four threads, with the models as checked in: ``make -C model`` and ``make -C model pipeline-liveness`` ran side by side, and ``make -C model counterexamples`` after them, while flow and sign-off jobs were running on the machine at times.
 Check time is the checker's own run, from the status line that each target prints.
 
 .. list-table::
@@ -229,7 +229,7 @@ An install may start while the lookup addresses the macros, since the compare se
 Liveness run
 ------------
 
-At full size the pipeline model with the liveness property took 584 s, and 519 s in an earlier record, past the five minutes that the requirements allow.
+At full size the pipeline model with the liveness property took 584 s, and 519 s in an earlier record, past the limit of five minutes.
 Its search took 82 s of that on four threads.
 The rest is Rumur's final pass, which proves the property state by state on one thread, however many threads the search has, so its time grows with the number of states.
 
