@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG = signoff/psc.toml
 SIGNOFF_OUT    = build/signoff
+SIGNOFF_JOBS  ?= $(FLOW_THREADS)
 
 .PHONY: sim model signoff-function signoff-early signoff ci
 
@@ -40,6 +41,6 @@ signoff:
 signoff-layout:
 	$(MAKE) place gds views picture insertion power
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks OWN_DB=$(ECO_RESULTS)/6_final.odb OWN_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	exit $$status

@@ -191,12 +191,23 @@ def main():
     rows = design["rows"]
     heights = sorted({row[1] for row in rows})
     row_height = um(min(b - a for a, b in zip(heights, heights[1:])))
-    core = [
+    row_extent = [
         um(min(row[0] for row in rows)),
         um(min(row[1] for row in rows)),
         um(max(row[0] + row[2] * row[4] for row in rows)),
         um(max(row[1] for row in rows)) + row_height,
     ]
+
+    # Take the core from the settings where they give it
+    # Rows are cut under macros and their halos, so a macro column at the core edge leaves no row that reaches it.
+    if "CORE_AREA" in settings:
+        core = [float(value) for value in settings["CORE_AREA"].split()]
+        check.expect("outline", row_extent[0] >= core[0] - 1e-3 and row_extent[1] >= core[1] - 1e-3
+                     and row_extent[2] <= core[2] + 1e-3 and row_extent[3] <= core[3] + 1e-3,
+                     f"rows span {row_extent[0]:.3f} to {row_extent[2]:.3f} um by {row_extent[1]:.3f} to "
+                     f"{row_extent[3]:.3f} um, outside the core of the settings")
+    else:
+        core = row_extent
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     aspect = float(settings.get("OUTLINE_ASPECT", 2))
     check.expect("outline", abs(die_width / die_height - aspect) < 0.02 * aspect,
