@@ -503,7 +503,7 @@ The compact outline keeps the same tree, with its root at the middle of the nort
 The die is about 10% smaller in each direction, so the longest branch is shorter by up to about 25 um of wire.
 The flow's figures do not promise a shorter tree, though: in trial D (run R13) the tree at global route reached 255.1 to 298.6 ps at SS, against 240.7 to 310.8 ps in release 1.0 at the same stage, and the final figures of the compact layout are those of its sign-off run.
 An output port loses whatever the latest register's clock arrival gains, because its budget counts from the clock port.
-The ECO repairs hold at FF to 11 ps rather than 3 ps, so that the compact layout keeps release 1.0's hold slack of 8.7 ps at sign-off.
+The compact layout's ECO repairs hold at FF to 11 ps rather than 3 ps, and setup at SS to 45 ps, so that it keeps release 1.0's hold slack of 8.7 ps and setup slack of 49.9 ps at sign-off (run R14).
 
 Power grid
 ----------

@@ -178,3 +178,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 8,076
      - 61,426
      - ``r14_compact_layout.rst``
+   * - R15
+     - 5460f43 (layout of 60197ca)
+     - compact layout, whole sign-off with ``--record``
+     - +55.1
+     - 0
+     - +12.3
+     - 432
+     - 0
+     - 8,076
+     - 61,429
+     - ``r15_compact_signoff.rst``

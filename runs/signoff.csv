@@ -19,3 +19,23 @@ psc,setup_slack_ns,0.049947
 psc,synth_cells,46466
 psc,timed_endpoints,33522
 psc,wire_length_um,634159
+psc-compact,bench_bind_cycles,11
+psc-compact,bench_cycles,15846
+psc-compact,bench_idle_end_ns,14186.2
+psc-compact,bench_idle_start_ns,11843.7
+psc-compact,bench_lanes,6
+psc-compact,bench_sustained_end_ns,11843.7
+psc-compact,bench_sustained_start_ns,3575.6
+psc-compact,cell_area_um2,8076.04
+psc-compact,core_area_um2,28689.3
+psc-compact,die_area_um2,30985.6
+psc-compact,excepted_endpoints,767
+psc-compact,exceptions,20
+psc-compact,hold_slack_ns,0.012261
+psc-compact,max_delays_ns,1.387
+psc-compact,period_ns,0.937
+psc-compact,power_mw,105.492
+psc-compact,setup_slack_ns,0.055061
+psc-compact,synth_cells,46466
+psc-compact,timed_endpoints,33522
+psc-compact,wire_length_um,631416
