@@ -184,7 +184,7 @@ Release 1.1: compact outline
 Release 1.1 is release 1.0's netlist laid out again in a 2:1 outline of 80% of the area.
 It has the same RTL, ports, constraints, clocks, resets, ring protocol and power figures, and the sign-off configuration ``psc-compact`` checks that every port keeps its edge and its place in release 1.0's order.
 ``make compact-views`` builds its views into ``build/compact/views``, and the small ones are committed in ``handoff/psc-compact``.
-The figures below are those of run R14 on the compact layout.
+The figures below are those of the compact layout of runs R14 (second attempt) and R15.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,14 @@ The figures below are those of run R14 on the compact layout.
      - the same lengths and inverted ends, but the flops of each chain follow the compact placement, so test patterns must be generated from release 1.1's netlist
    * - Idle power
      - 0.959 of 30.020 mW, 3.19%
-     - 0.986 of 30.343 mW, 3.25%
+     - 0.987 of 30.343 mW, 3.25%
+   * - Setup at SS, hold at FF (sign-off)
+     - +49.9 ps, +8.7 ps
+     - +55.1 ps, +12.3 ps
+   * - Hold at FF by class: scan, port, flop to flop, flop to SRAM pin (hold report)
+     - 9.0, 13.5, 15.3 and 16.2 ps
+     - 12.4, 23.8, 17.7 and 23.5 ps
 
 Balance ``clk`` with release 1.1's own means, which are 3.5 to 7.5 ps later than release 1.0's.
 Its timing models carry that latency, so a top timed with them needs no further setting, but a top that swaps one release for the other must take the new means and the new LEF together.
-The hold slack inside the block and at its ports is given in the README's table for each release, and the advice of the Timing section holds for both.
+The advice of the Timing section holds for both releases, with release 1.1's larger hold slack: count on about 6 ps inside the block and about 18 ps at its ports after a top's flat timing.

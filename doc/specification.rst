@@ -440,6 +440,7 @@ Release 1.1 lays out release 1.0's netlist again in a 2:1 outline of at most 31,
 The RTL, the synthesized netlist, the constraints, the ports and the order of the pins along each edge are those of release 1.0, and its settings are in ``flow/compact/config.mk``.
 The die is 248.940 x 124.470 um (30,985.6 um2), with the core 246.132 x 121.770 um inside release 1.0's margins, so the synthesized netlist fills 67.6% of the core.
 The bank row keeps its height of 84 um, so every saving comes from the band north of the banks and from the widths around them.
+The macro halos of 2.16 um, the soft blockages over the channel mouths, the power grid and its pitches, the clock root at the middle of the north edge with the clock gates moved under it, and the order of the macros are those of release 1.0.
 
 .. list-table:: Main sizes, in um
    :header-rows: 1

@@ -77,4 +77,7 @@ The own checks on the first attempt passed 19 of 20.
 The floorplan check's bad case did not fail its pin check, because its generator moved only a pin whose status is PLACED and the compact layout fixes every pin.
 The generator now moves a fixed pin too and fails if it finds none to move, and the bad case then failed exactly the planted checks.
 Skew with the SRAM pins was 49.2 ps and insertion 276.5 ps at SS (69.0 and 284.3 ps in release 1.0), hold buffers 5.16% of the cell area, idle power 3.25%, and the timing models kept within 0.67 ps of the flat layout.
+A CI run on a clean clone of commit 0ea2fad then failed the compact floorplan check, which had passed on trial A: it took the core from the rows of the DEF, and with gaps of 2.7 um in the stacks no row reaches the east image store column at the core edge, so it read a core of 235.60 um and failed the outline, the utilization and the macros.
+The check now takes the core from ``CORE_AREA`` in the settings and fails if a row lies outside it, which it was seen to do on release 1.0's DEF against the compact settings.
+That CI run took 17 min 13 s in all, with the source sign-off (1,033 s) beside the placement flows of both outlines.
 The sign-off groups bench, coverage, mutants, gate-level simulation, equivalence, DRC and LVS did not run in this record, and the whole sign-off of the second attempt is run R15.
