@@ -189,3 +189,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 8,076
      - 61,429
      - ``r15_compact_signoff.rst``
+   * - R16
+     - 2390a73
+     - both releases from a clean checkout, ``--release``, then ``--record``
+     - +49.9 and +55.1
+     - 0
+     - +8.7 and +12.3
+     - 221 and 432
+     - 0
+     - 7,879 and 8,076
+     - 57,891 and 61,429
+     - ``r16_release_signoff.rst``
