@@ -327,6 +327,14 @@ A core reset sets every register to its default and clears the counters.
      - CREDIT_HIGH
      - 0x4444
      - Credit limit of units 4 to 7
+   * - 0x04
+     - STATUS
+     - 0
+     - Read-only, release 1.2. Bits 3:0 binds in flight (0 to 8), bits 5:4 invalidates held (0 to 2), bits 8:6 miss entries busy (0 to 4), bits 15:9 zero.
+   * - 0x05
+     - CREDIT_WAIT
+     - 0
+     - Read-only, release 1.2. Bit u is set while unit u waits for a credit. Bits 15:8 zero.
    * - 0x10, 0x11
      - BINDS
      - 0
@@ -364,6 +372,38 @@ An event is counted at most two cycles after it happens, and an access served af
 The even address reads the low half and captures the high half, which the odd address then returns.
 Writes to counters are ignored.
 A change of a credit limit applies from the next cycle, and a limit below the writes outstanding stops that unit until enough credits return.
+
+Status registers
+----------------
+
+STATUS and CREDIT_WAIT show what the block is waiting on at one moment, so that firmware can tell why the block stopped taking binds.
+They exist from release 1.2 on.
+Releases 1.0 and 1.1 read zero at 0x04 and 0x05, as at every address not listed, and every release ignores writes to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Counts
+   * - Binds in flight
+     - Binds accepted and not yet finished reading their block. A bind counts from the edge after the edge that accepts it until the edge at which it completes its reading. Binds complete their reading in acceptance order. A bind that misses has not completed it before the last beat (``axi_rlast``) of its fill is accepted, and every bind has completed it by the edge at which its last write leaves on a unit bus. While the field is 8, ``cmd_bind_ready`` is low.
+   * - Invalidates held
+     - Invalidates accepted and not yet taken effect. An invalidate counts from the edge after the edge that accepts it, and it still counts while a bind accepted before it that uses its handle has not completed its reading. While the field is 2, ``cmd_inv_ready`` is low.
+   * - Miss entries busy
+     - Miss entries that hold a fetch of a bind or a prefetch. An entry counts from the edge that takes it, before its AR request is issued, until the edge that frees it, after its fill is installed, discarded or dropped for an error. Every AR request whose last beat has not yet been accepted therefore holds one entry, and with no bind, prefetch or fill in progress every entry is free.
+   * - CREDIT_WAIT bit u
+     - A write to unit u has been read from the image store and is ready to leave, and the writes outstanding on unit u have reached the unit's credit limit, so the write waits for a credit. The writes outstanding are the writes sent on the unit's bus less the credits returned, so the bit can be set only while that count, taken at the ports, is at or above the limit.
+
+Each read returns every field of its register as it stood at one ``clk`` edge, the edge at which the core takes the read.
+Seen at the ports, that is the second, third or fourth ``clk`` edge after the ``ring_clk`` edge that samples the read's header, because the crossing takes two or three core edges at the synchronizer and the two clock trees have different insertion delays.
+The value is the state that the block holds up to that edge, so an event at that edge is not yet seen.
+In mid-traffic the fields can change at every edge, and a read shows one edge's state.
+The two registers are read by separate accesses, so they show different edges.
+
+During a core reset, and for up to six ring cycles after it, a read of either register completes without effect and returns zero, as every access does.
+A core reset clears every field, so the first read that the core takes after a core reset returns zero unless a request was accepted in between.
+A ring reset alone clears no field. The core keeps its state, a read crossing when the ring reset asserts is lost, and the first read after the node leaves reset returns the fields as they then stand.
 
 Resets
 ------

@@ -535,3 +535,60 @@ RTL freeze
 The RTL was frozen at commit 66c2e97, after the first whole sign-off run on the routed layout called for no RTL change.
 A later change of the RTL needs a reason from a report, a review or a failing test, and names it in its commit.
 The write bypass of the image store queues (review finding L-1) was such a change, and the RTL was frozen again at commit 1c8d1b0, after the testbench, coverage and mutant check passed on it.
+
+Status registers ECO
+--------------------
+
+Release 1.2 adds the read-only registers STATUS (0x04) and CREDIT_WAIT (0x05) as a functional ECO on release 1.1's routed database.
+Release 1.1's RTL, testbench and scripts stay as they are.
+The RTL change is ``eco/status_rtl.patch`` and the test change ``eco/status_tb.patch``, and make applies both to copies in ``build/status``, which synthesis, the bench and the sign-off configuration ``psc-status`` read.
+
+Every field comes from state that release 1.1 already holds, so the change adds no register, no scan flop and no clock sink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Field
+     - Source in the layout
+     - Where it sits in release 1.1
+   * - Binds in flight
+     - The scoreboard's four count flops (``u_scoreboard.count_q``)
+     - West of the fill buffer, near x 27 um, y 68 um
+   * - Invalidates held
+     - The two held flags (``u_scoreboard.held_valid_q``), as their sum
+     - Near x 15 um, y 88 um
+   * - Miss entries busy
+     - The twelve state flops of the four entries (``u_miss.entry_state_q``), each entry busy when its state is not free, counted
+     - Near x 28 to 35 um, y 81 to 91 um
+   * - CREDIT_WAIT
+     - The next state of the drain's eight held flags (``u_drain.held_valid``), that is, a write pending and no credit, taken at each flag's D pin
+     - East, near x 180 to 189 um, y 92 to 119 um
+   * - Register select
+     - The ring node's address and write flops and the core's request, acknowledge, discard and stale flops
+     - Near x 61 to 73 um, y 95 to 108 um
+   * - Read data
+     - The sixteen read data flops (``u_config.read_data_q``)
+     - Near x 58 to 65 um, y 103 to 112 um
+
+The ECO puts new logic in front of the read data flops and replaces no cell.
+The read data flop of bit i takes the value of release 1.1 ORed with the STATUS field bit when the core takes a read of 0x04, and with the CREDIT_WAIT bit when it takes a read of 0x05, in one AO221 cell for bits 0 to 7 and one AO21 for bit 8.
+Release 1.1 reads zero at both addresses, so the OR gives the new value there and leaves every other address as it was.
+The select decodes the ring address flops and the take condition of a read in seven cells beside the read data flops.
+ASAP7's scan flops have only an inverted output, so the count flops feed the new logic through inverters, which sit beside them and also keep the long new wires off release 1.1's nets.
+The miss entry count is a four-input adder of about a dozen cells beside the entry flops, and the held flags' sum is one XOR and one NOR cell.
+The eight CREDIT_WAIT taps get a buffer each beside the drain's held flags, so release 1.1's D nets carry one short extra load.
+The held flags' next state is zero during a core reset, where the core discards every read, so the register shows the definition of the interface in every read that it returns.
+
+The new logic is about 45 cells, placed in free sites next to the cells it serves, with every cell of release 1.1 fixed.
+Release 1.1 fills 67.6% of its core, and the west band around the configuration registers and the drain's band in the east both keep free sites within a few micrometres of the sources.
+The longest new wires run from the drain to the read data flops, about 125 um west and 10 to 25 um north, and from the scoreboard, about 35 um east and 40 um north.
+
+The new paths end at the read data flops and start either at flops of the core clock or at the drain's held flag logic.
+At SS the held flags' D pins see their data about 600 to 690 ps after the clock edge at the port, and the read data flops require it by about 1,125 ps on the same scale, so the 125 um of buffered wire and one AO221 cell must take less than about 380 ps, with release 1.0's 49.9 ps of margin kept.
+The paths from the ring address flops are crossings, bounded to one core period like every other path from the ring node.
+Hold is not at risk on the new paths, because each runs through at least two cells and tens of micrometres of wire from a flop.
+
+The ECO removes the fill, adds and places the new cells, repairs the new nets' slew and timing with release 1.1's cells and nets kept as they are, routes the new and changed nets incrementally, and fills again.
+Only the new nets and the nets that gain a tap are routed again.
+Sign-off of ``psc-status`` holds the ports, pin order, outline, placement and clock tree to release 1.1's final DEF and sets goals of at most 31,100 um2 of die, no moved cell, 8.7 ps of hold and 49.9 ps of setup.
