@@ -17,3 +17,38 @@ COMPACT = FLOW_BUILD=build/compact LAYOUT_CONFIG=flow/compact/config.mk \
 
 compact-%:
 	$(MAKE) --no-print-directory $* $(COMPACT)
+
+# Release 1.2, the status registers
+# The patches in eco/ are applied to copies of rtl/ and tb/ in build/status, which synthesis, the bench and sign-off of
+# release 1.2 read. Its layout is an ECO on release 1.1's final database, which is built first. Each target runs on
+# release 1.2 as status-TARGET.
+STATUS_DIR     = build/status
+STATUS_PATCHES = eco/status_rtl.patch eco/status_tb.patch
+STATUS_APPLY   = python3 scripts/apply_eco.py --out $(STATUS_DIR) $(foreach patch,$(STATUS_PATCHES),--patch $(patch)) \
+                 --plusargs eco/status_plusargs.txt
+STATUS = STATUS_RELEASE=1 FLOW_BUILD=$(STATUS_DIR) LAYOUT_CONFIG=flow/status/config.mk \
+         LAYOUT_FILES="flow/compact/pins.tcl flow/compact/pins.txt" SYNTH_SOURCES="$(addprefix $(STATUS_DIR)/,$(SYNTH_SOURCES))" \
+         ECO_SOURCE=build/compact/results/asap7/psc/eco ECO_SCRIPT=flow/status_eco.tcl LAYOUT_TARGETS="synth gds views picture insertion power" \
+         BENCH_DESIGN=$(STATUS_DIR)/design.json BENCH_BUILD=$(STATUS_DIR)/sim OWN_RTL=$(STATUS_DIR)/rtl \
+         OWN=build/own-status VIEWS_OWN=build/views-status SIGNOFF_CONFIG=signoff/psc_status.toml SIGNOFF_OUT=build/signoff-status \
+         OWN_UTILIZATION_PCT=67.6 HANDOFF=handoff/psc-status OWN_CHAINS=build/compact/reports/asap7/psc/base/scan_chains.txt \
+         OWN_PLACED=build/compact/results/asap7/psc/base/3_place.odb OWN_DEF=build/compact/psc_placed.def
+
+status-patch:
+	$(STATUS_APPLY)
+
+status-%: status-patch
+	$(MAKE) --no-print-directory $* $(STATUS)
+
+# Release 1.1's final database under the ECO
+ifeq ($(STATUS_RELEASE),1)
+# The sub-make starts without this one's settings, which belong to release 1.2 and reach it through the
+# environment as well.
+STATUS_SETTINGS = STATUS_RELEASE FLOW_BUILD LAYOUT_CONFIG LAYOUT_FILES SYNTH_SOURCES ECO_SOURCE ECO_SCRIPT LAYOUT_TARGETS \
+                  BENCH_DESIGN BENCH_BUILD OWN_RTL OWN VIEWS_OWN SIGNOFF_CONFIG SIGNOFF_OUT OWN_UTILIZATION_PCT HANDOFF \
+                  OWN_CHAINS OWN_PLACED OWN_DEF STATUS_PATCHES
+
+$(ECO_SOURCE)/6_final.odb: FORCE
+	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(STATUS_SETTINGS),-u $(setting)) \
+	  $(MAKE) --no-print-directory compact-eco FLOW_THREADS=$(FLOW_THREADS)
+endif

@@ -21,6 +21,7 @@ OWN_SYNTH    ?= $(OWN_FLOW)/synth/psc.v
 OWN_CHAINS   ?= $(OWN_REPORTS)/scan_chains.txt
 OWN_DEF      ?= $(OWN_FLOW)/psc_placed.def
 OWN_SDC       = constraints/psc_func.sdc
+OWN_RTL      ?= rtl
 
 # Libraries by corner
 OWN_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -47,7 +48,7 @@ OWN_PNR     = OWN_SDC=$(OWN_SDC) OWN_RC=$(OWN_RC) timeout $(OWN_TIMEOUT) \
               $(PNR_EXE) -exit -no_init -threads $(OWN_THREADS)
 OWN_SIM_RUN = env SIM_THREADS=$(OWN_THREADS) SIM_TIMEOUT=$(OWN_TIMEOUT) $(SIM_RUNNER)
 
-.PHONY: own-checks own-scan-shift own-scan-shift-bad own-reset-x own-reset-x-bad own-utilization own-utilization-bad \
+.PHONY: report-eco own-checks own-scan-shift own-scan-shift-bad own-reset-x own-reset-x-bad own-utilization own-utilization-bad \
         own-clock-tree own-clock-tree-bad own-hold-buffers own-hold-buffers-bad own-slvt own-slvt-bad \
         own-idle-power own-idle-power-bad own-floorplan-bad own-hit-latency own-hit-latency-bad \
         report-hold report-clock-sinks report-congestion report-congestion-bad
@@ -92,12 +93,12 @@ own-scan-shift-bad:
 
 # Four-state reset of the RTL
 own-reset-x:
-	python3 scripts/check_reset_x.py --simulator "$(OWN_SIM_RUN)" --build $(OWN)/reset_x
+	python3 scripts/check_reset_x.py --simulator "$(OWN_SIM_RUN)" --rtl $(OWN_RTL) --build $(OWN)/reset_x
 
 own-reset-x-bad:
 	rm -rf $(OWN)/reset_x_bad
 	mkdir -p $(OWN)/reset_x_bad
-	cp -r rtl $(OWN)/reset_x_bad/rtl
+	cp -r $(OWN_RTL) $(OWN)/reset_x_bad/rtl
 	cd $(OWN)/reset_x_bad && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/tests/cases/reset_x/remove_reset.patch
 	$(call own_expect_failure,python3 scripts/check_reset_x.py --simulator "$(OWN_SIM_RUN)" \
 	  --rtl $(OWN)/reset_x_bad/rtl --build $(OWN)/reset_x_bad/sim,$(OWN)/reset_x_bad/check.log,\
@@ -105,12 +106,13 @@ own-reset-x-bad:
 
 # Hit latency from the accepted handle to the first write at an image store macro, on the RTL workload
 own-hit-latency:
-	python3 scripts/check_hit_latency.py --simulator "$(OWN_SIM_RUN)" --limit $(OWN_HIT_LATENCY) --build $(OWN)/hit_latency
+	python3 scripts/check_hit_latency.py --simulator "$(OWN_SIM_RUN)" --limit $(OWN_HIT_LATENCY) --rtl $(OWN_RTL) \
+	  --build $(OWN)/hit_latency
 
 own-hit-latency-bad:
 	rm -rf $(OWN)/hit_latency_bad
 	mkdir -p $(OWN)/hit_latency_bad
-	cp -r rtl $(OWN)/hit_latency_bad/rtl
+	cp -r $(OWN_RTL) $(OWN)/hit_latency_bad/rtl
 	cd $(OWN)/hit_latency_bad && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/tests/cases/hit_latency/delay_write.patch
 	$(call own_expect_failure,python3 scripts/check_hit_latency.py --simulator "$(OWN_SIM_RUN)" --limit $(OWN_HIT_LATENCY) \
 	  --rtl $(OWN)/hit_latency_bad/rtl --build $(OWN)/hit_latency_bad/sim,$(OWN)/hit_latency_bad/check.log,\
@@ -247,6 +249,18 @@ own-checks:
 # SRAM pins against the flops that feed them. Both read the layout under test with its extracted parasitics.
 OWN_REPORT_DB   ?= $(OWN_DB)
 OWN_REPORT_SPEF ?= $(OWN_SPEF)
+
+# Worst setup and hold paths through a functional ECO's new cells, at every corner
+report-eco:
+	@mkdir -p $(OWN)/reports
+	@test -n "$(OWN_REPORT_SPEF)" || { echo "Own: report-eco needs the extracted parasitics of $(OWN_REPORT_DB)"; exit 1; }
+	@for corner in $(OWN_CORNERS); do \
+	  name=$${corner%%:*}; \
+	  OWN_CORNER=$$name OWN_LIBS="$(call own_libs,$${corner##*:})" OWN_DB=$(OWN_REPORT_DB) OWN_SPEF=$(OWN_REPORT_SPEF) \
+	    $(OWN_PNR) scripts/report_eco_paths.tcl > $(OWN)/reports/eco_$$name.log 2>&1 \
+	    || { tail $(OWN)/reports/eco_$$name.log; exit 1; }; \
+	  grep '^eco:' $(OWN)/reports/eco_$$name.log; \
+	done
 
 report-hold:
 	@mkdir -p $(OWN)/reports

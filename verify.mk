@@ -7,8 +7,11 @@ SIGNOFF_JOBS  ?= $(FLOW_THREADS)
 .PHONY: sim model signoff-function signoff-early signoff ci
 
 # Testbench runs of design.json in the simulator
+BENCH_DESIGN ?= design.json
+BENCH_BUILD  ?= build/sim
+
 sim:
-	python3 scripts/run_bench.py
+	BENCH_DESIGN=$(BENCH_DESIGN) BENCH_BUILD=$(BENCH_BUILD) python3 scripts/run_bench.py
 
 # Protocol models, outside CI
 model:
@@ -36,10 +39,13 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
 	$(MAKE) --no-print-directory signoff-layout $(COMPACT) || status=1; \
+	$(MAKE) --no-print-directory status-signoff-layout || status=1; \
 	exit $$status
 
+LAYOUT_TARGETS ?= place gds views picture insertion power
+
 signoff-layout:
-	$(MAKE) place gds views picture insertion power
+	$(MAKE) $(LAYOUT_TARGETS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks OWN_DB=$(ECO_RESULTS)/6_final.odb OWN_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \

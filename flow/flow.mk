@@ -195,18 +195,21 @@ final: $(RESULTS)/6_final.odb
 # ECO on the routed database
 # The ECO runs as a variant of its own on the main flow's final database, whose stages stay as they are. Its
 # result is the hand-off layout.
+# A later release can start its ECO from another layout's final database (ECO_SOURCE) with its own script.
 ECO_VARIANT = eco
 ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/psc/$(ECO_VARIANT)
 ECO_REPORTS = $(LAYOUT_WORK)/reports/asap7/psc/$(ECO_VARIANT)
 ECO_LOGS    = $(LAYOUT_WORK)/logs/asap7/psc/$(ECO_VARIANT)
 ECO_LAYOUT  = $(LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SOURCE ?= $(RESULTS)
+ECO_SCRIPT ?= flow/eco.tcl
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,$(LAYOUT_SETTINGS) flow/eco.tcl flow/repair.tcl flow/measure.tcl)
+	$(call stamp,$(LAYOUT_SETTINGS) $(ECO_SCRIPT) flow/repair.tcl flow/measure.tcl)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sum
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb $(STAMPS)/eco.sum
 	@mkdir -p $(ECO_RESULTS)
-	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(RESULTS)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(ECO_SOURCE))
 	@test -f $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/final.sum

@@ -7,9 +7,9 @@ import sys
 import time
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-design = json.load(open(os.path.join(root, "design.json")))
+design = json.load(open(os.path.join(root, os.environ.get("BENCH_DESIGN", "design.json"))))
 bench = design["bench"]
-build = os.path.join(root, "build", "sim")
+build = os.path.join(root, os.environ.get("BENCH_BUILD", "build/sim"))
 os.makedirs(build, exist_ok=True)
 
 # Build the bench once
@@ -21,7 +21,7 @@ command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-
 print("Bench: building %d sources" % len(sources), flush=True)
 with open(os.path.join(build, "build.log"), "w") as log:
     if subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, cwd=build) != 0:
-        print("Bench: build failed, see build/sim/build.log")
+        print("Bench: build failed, see %s/build.log" % build)
         print("0 passed, 1 failed")
         sys.exit(1)
 

@@ -1,5 +1,6 @@
 # Sign-off configuration of psc, release 1.0
 include = ["signoff/psc.limits.toml", "signoff/psc_shared.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/psc/base/1_synth.v"

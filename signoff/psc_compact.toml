@@ -1,6 +1,7 @@
 # Sign-off configuration of psc in the compact outline, release 1.1
 include = ["signoff/psc.limits.toml", "signoff/psc_shared.toml"]
 name = "psc-compact"
+design = "design.json"
 
 [files]
 synth = "build/compact/results/asap7/psc/base/1_synth.v"

@@ -1,5 +1,4 @@
 # Sign-off settings of psc that every outline shares
-design = "design.json"
 patience = 3
 
 [[macro]]
