@@ -213,12 +213,14 @@ for {set bit 0} {$bit < 9} {incr bit} {
 }
 puts "ECO: added [llength $new_cells] cells and [llength $new_nets] nets, and taps on [llength [lsort -unique $touched_nets]] nets of release 1.1"
 
-# Keep release 1.1's cells and nets out of repair
+# Keep release 1.1's cells and signal nets out of repair
+# The supply nets stay free, because global connection skips a net that is not to be touched.
 set_dont_touch $old_cells
 set_dont_touch $old_nets
+unset_dont_touch [get_nets {VDD VSS}]
+global_connect
 
 # Legalize the new cells into free sites
-global_connect
 detailed_placement
 check_placement -verbose
 
@@ -254,6 +256,8 @@ detailed_route {*}$route_args
 foreach inst $fixed_cells {
   $inst setPlacementStatus PLACED
 }
+unset_dont_touch $old_cells
+unset_dont_touch $old_nets
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
