@@ -52,3 +52,13 @@ $(ECO_SOURCE)/6_final.odb: FORCE
 	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(STATUS_SETTINGS),-u $(setting)) \
 	  $(MAKE) --no-print-directory compact-eco FLOW_THREADS=$(FLOW_THREADS)
 endif
+
+# Release 1.1's layout with the ECO's cells marked and its nets drawn
+ECO_PICTURE = $(STATUS_DIR)/psc_status_eco.png
+
+status-eco-picture: status-patch
+	$(MAKE) --no-print-directory $(STATUS) eco
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(STATUS_DIR)/results/asap7/psc/eco/6_final.def PICTURE_PNG=$(abspath $(ECO_PICTURE)) \
+	  PICTURE_WIDTH=800 PICTURE_VIEW=picture_eco_view.tcl QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(STATUS_DIR)/eco_picture.log 2>&1 || { tail -20 $(STATUS_DIR)/eco_picture.log; exit 1; }
+	@test -f $(ECO_PICTURE)

@@ -6,4 +6,8 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Draw cells and signal wires, without the supply mesh
-gui::show "source [file join [file dirname [info script]] picture_view.tcl]" false
+set view picture_view.tcl
+if {[info exists ::env(PICTURE_VIEW)]} {
+  set view $::env(PICTURE_VIEW)
+}
+gui::show "source [file join [file dirname [info script]] $view]" false
