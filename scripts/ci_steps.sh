@@ -57,8 +57,14 @@ step compact-floorplan make compact-check-floorplan
 step compact-equivalence make compact-equiv
 step compact-early make compact-signoff-early
 
+# Release 1.2: both patches apply to copies, and the patched RTL synthesizes
+step status-synth make status-synth
+
 wait $function_job
 count function
+
+# Release 1.2's bench, coverage and mutants on the patched copies
+step status-function make status-signoff-function
 
 echo "CI: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
