@@ -200,3 +200,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 7,879 and 8,076
      - 57,891 and 61,429
      - ``r16_release_signoff.rst``
+   * - R17
+     - 5c6f041
+     - release 1.2, status register ECO on release 1.1's routed layout, three attempts and trial sign-off
+     - +55.1
+     - 0
+     - +12.3
+     - incremental
+     - 0
+     - 8,081
+     - 61,473
+     - ``r17_status_eco.rst``
