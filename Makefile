@@ -40,7 +40,21 @@ status-patch:
 status-%: status-patch
 	$(MAKE) --no-print-directory $* $(STATUS)
 
-# Release 1.1's final database under the ECO
+# Directed cases of the status registers, each seen to fail on a copy of the patched RTL with one field broken,
+# and the check on a fault that no read can see, where it must fail
+ifeq ($(STATUS_RELEASE),1)
+OWN_CHECKS += own-status-cases own-status-cases-bad
+endif
+
+own-status-cases:
+	python3 scripts/check_status_cases.py --threads $(OWN_THREADS) --out $(OWN)/status_cases
+
+own-status-cases-bad:
+	$(call own_expect_failure,python3 scripts/check_status_cases.py --threads $(OWN_THREADS) \
+	  --cases tests/cases/status_fields_bad --out $(OWN)/status_cases_bad,$(OWN)/status_cases_bad/check.log,\
+	  tests/cases/status_fields_bad/expected.txt)
+
+# Release 1.1's final database under the ECO, and its placed DEF for the floorplan check's bad case
 ifeq ($(STATUS_RELEASE),1)
 # The sub-make starts without this one's settings, which belong to release 1.2 and reach it through the
 # environment as well.
@@ -50,7 +64,7 @@ STATUS_SETTINGS = STATUS_RELEASE FLOW_BUILD LAYOUT_CONFIG LAYOUT_FILES SYNTH_SOU
 
 $(ECO_SOURCE)/6_final.odb: FORCE
 	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(STATUS_SETTINGS),-u $(setting)) \
-	  $(MAKE) --no-print-directory compact-eco FLOW_THREADS=$(FLOW_THREADS)
+	  $(MAKE) --no-print-directory compact-place compact-eco FLOW_THREADS=$(FLOW_THREADS)
 endif
 
 # Release 1.1's layout with the ECO's cells marked and its nets drawn

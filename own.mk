@@ -236,7 +236,7 @@ own-checks:
 	  else \
 	    failed=$$((failed + 1)); verdict=FAILED; failures="$$failures $$check"; \
 	  fi; \
-	  grep -E '(: FAIL |passes$$|: [0-9.]+%|skew|chains pass|unknown after|as it must|fails exactly)' \
+	  grep -E '(: FAIL |passes$$|: [0-9.]+%|skew|chains pass|unknown after|as it must|fails exactly|faults caught)' \
 	    $(OWN)/logs/$$check.log | tail -4 | sed 's/^/Own:   /'; \
 	  echo "Own: $$check $$verdict in $$(( $$(date +%s) - start )) s, log in $(OWN)/logs/$$check.log"; \
 	done; \
