@@ -2,7 +2,7 @@ Design review
 =============
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
-DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, and P-n from the project's own work.
+DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, E-n from the review of the status register ECO of release 1.2, and P-n from the project's own work.
 A test named here is a run of the top-level testbench (``+test=NAME``), a case is one of its directed steps, a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
@@ -290,6 +290,31 @@ The status column says what was run.
      - minor
      - Corrected in the specification: 13,849 um2 of macros and 7,879 um2 of standard cells in release 1.0. The utilization of 67.6% was computed from the netlist with every macro and is unchanged.
      - floorplan check and own utilization check of the compact layout
+   * - E-1
+     - The ECO script named each new cell and the net that it drives alike (cell and wire ``eco_address_0``). A DEF written from the script's edits failed the frozen check with a netlist that Verilog can't hold, and every check that reads the final netlist would fail the same way.
+     - major
+     - New nets take the suffix ``_net``. With it the trial passed the frozen check (ports, pin order, outline, placement and clock tree unchanged, 43 cells added, none moved) and the equivalence check.
+     - frozen and equiv checks of psc-status, run R17
+   * - E-2
+     - The interface put the read's sampling edge at the third or fourth ``clk`` edge after the header's ``ring_clk`` edge. At SS the ring clock reaches the request flop at 93 to 109 ps and the request reaches the synchronizer in 86 to 108 ps, while ``clk`` reaches the synchronizer at 233 to 271 ps, so a header edge 50 ps after a core edge is caught by that core edge and the read is taken at the second edge.
+     - minor
+     - The interface now says the second, third or fourth ``clk`` edge, and why. The older sentence on reset synchronizers in the section on resets has the same port view and was left as it is.
+     - test ``status`` reads, which accept every edge of that window
+   * - E-3
+     - The fields could not be checked from the ports: a bind's completion of its reading, an invalidate taking effect and an entry being freed are internal events, and the text gave no bound in port events beyond the AR requests.
+     - minor
+     - The interface now bounds each field by port events: binds complete in order, not before their fill's last beat and by their last unit write, an invalidate counts while an older bind of its handle reads, entries are free when nothing is in progress, and a credit wait needs the writes outstanding at the ports to reach the limit.
+     - test ``status``
+   * - E-4
+     - The test patch named by the make steps did not yet exist, so ``make status-*`` failed and nothing read 0x04 or 0x05.
+     - minor
+     - The test patch adds the directed cases of the status registers, each first seen to fail on a copy of the patched RTL with the field broken.
+     - test ``status``; ``scripts/check_status_cases.py``
+   * - E-5
+     - The plan said the drain's wires run 10 to 25 um north, but five of the eight held flags sit 3.5 to 13.3 um south of the read data flops, and it gave wire length as the reason for the hold margin where the select paths run within 5 um.
+     - minor
+     - Corrected in the specification. The select paths hold through four cells, and the least hold slack on a new path at FF is 45.5 ps after routing.
+     - ``make status-report-eco``, run R17
 
 Directed cases of the pipeline model
 ------------------------------------

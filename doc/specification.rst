@@ -582,12 +582,12 @@ The held flags' next state is zero during a core reset, where the core discards 
 
 The new logic is about 45 cells, placed in free sites next to the cells it serves, with every cell of release 1.1 fixed.
 Release 1.1 fills 67.6% of its core, and the west band around the configuration registers and the drain's band in the east both keep free sites within a few micrometres of the sources.
-The longest new wires run from the drain to the read data flops, about 125 um west and 10 to 25 um north, and from the scoreboard, about 35 um east and 40 um north.
+The longest new wires run from the drain to the read data flops, about 125 um west and up to 15 um north or south, and from the scoreboard, about 35 um east and 40 um north.
 
 The new paths end at the read data flops and start either at flops of the core clock or at the drain's held flag logic.
 At SS the held flags' D pins see their data about 600 to 690 ps after the clock edge at the port, and the read data flops require it by about 1,125 ps on the same scale, so the 125 um of buffered wire and one AO221 cell must take less than about 380 ps, with release 1.0's 49.9 ps of margin kept.
 The paths from the ring address flops are crossings, bounded to one core period like every other path from the ring node.
-Hold is not at risk on the new paths, because each runs through at least two cells and tens of micrometres of wire from a flop.
+Hold is not at risk on the new paths. The field paths run through at least two cells and tens of micrometres of wire, and the select paths, which stay within about 5 um, through four cells.
 
 The ECO removes the fill, adds and places the new cells, repairs the new nets' slew and timing with release 1.1's cells and nets kept as they are, routes the new and changed nets incrementally, and fills again.
 Only the new nets and the nets that gain a tap are routed again.
