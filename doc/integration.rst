@@ -239,3 +239,51 @@ The figures below are those of the compact layout of runs R14 (second attempt) a
 Balance ``clk`` with release 1.1's own means, which are 3.5 to 7.5 ps later than release 1.0's.
 Its timing models carry that latency, so a top timed with them needs no further setting, but a top that swaps one release for the other must take the new means and the new LEF together.
 The advice of the Timing section holds for both releases, with release 1.1's larger hold slack: count on about 6 ps inside the block and about 18 ps at its ports after a top's flat timing.
+
+Release 1.2: status registers
+-----------------------------
+
+Release 1.2 is release 1.1 with the read-only registers STATUS (0x04) and CREDIT_WAIT (0x05), which show the binds in flight, the invalidates held, the miss entries busy and the units that wait for a credit (interface document, Status registers).
+It was built as a functional ECO on release 1.1's routed layout: 43 cells were added in free sites beside the logic that they serve, no cell of release 1.1 moved, and only the new nets and the nets that gained or lost a pin were routed again.
+The ports, pins, outline, clock tree, scan chains, supply grid and constraints are release 1.1's, and the sign-off configuration ``psc-status`` checks the ports, pin order, outline, placement and clock tree against release 1.1's final DEF.
+``make status-views`` builds its views into ``build/status/views``, and the small ones are committed in ``handoff/psc-status``.
+The figures below are those of run R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Die, core, pins, supply
+     - as above
+     - the same
+   * - ``clk`` insertion, SS flops min / max / mean
+     - 235.2 / 268.8 / 250.2 ps
+     - 235.2 / 268.8 / 250.3 ps
+   * - ``clk`` insertion, SS SRAM pins min / max / mean
+     - 233.4 / 264.4 / 249.9 ps
+     - 233.4 / 264.4 / 250.0 ps
+   * - ``clk`` insertion, TT flops min / max / mean
+     - 173.0 / 204.7 / 186.5 ps
+     - 173.0 / 204.7 / 186.6 ps
+   * - ``clk`` insertion, FF flops min / max / mean
+     - 136.4 / 170.0 / 151.2 ps
+     - 136.4 / 170.1 / 151.2 ps
+   * - ``ring_clk`` insertion, SS / TT / FF mean
+     - 95.7 / 72.8 / 60.0 ps
+     - 95.9 / 72.9 / 60.1 ps
+   * - Scan chains
+     - eight chains, stitched by location
+     - the same chains and flops, since the ECO adds no register
+   * - Idle power
+     - 0.987 of 30.343 mW, 3.25%
+     - 0.987 of 30.353 mW, 3.25%
+   * - Setup at SS, hold at FF (sign-off)
+     - +55.1 ps, +12.3 ps
+     - +55.1 ps, +12.3 ps
+
+The clock tree's cells and wires are release 1.1's, and the insertion delays differ by at most 0.2 ps because the wires beside the new ones were extracted again.
+The new paths keep a setup slack of 252.3 ps at SS and a hold slack of 45.5 ps at FF (``make status-report-eco``), so the block's worst paths are release 1.1's.
+A top that swaps release 1.1 for release 1.2 takes the new timing models and netlist, and needs no other change. Firmware that reads 0x04 or 0x05 on release 1.0 or 1.1 gets zero.
