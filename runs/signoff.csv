@@ -39,3 +39,23 @@ psc-compact,setup_slack_ns,0.055061
 psc-compact,synth_cells,46466
 psc-compact,timed_endpoints,33522
 psc-compact,wire_length_um,631416
+psc-status,bench_bind_cycles,11
+psc-status,bench_cycles,15846
+psc-status,bench_idle_end_ns,14186.2
+psc-status,bench_idle_start_ns,11843.7
+psc-status,bench_lanes,6
+psc-status,bench_sustained_end_ns,11843.7
+psc-status,bench_sustained_start_ns,3575.6
+psc-status,cell_area_um2,8080.83
+psc-status,core_area_um2,28689.3
+psc-status,die_area_um2,30985.6
+psc-status,excepted_endpoints,767
+psc-status,exceptions,20
+psc-status,hold_slack_ns,0.012261
+psc-status,max_delays_ns,1.387
+psc-status,period_ns,0.937
+psc-status,power_mw,105.497
+psc-status,setup_slack_ns,0.055057
+psc-status,synth_cells,46449
+psc-status,timed_endpoints,33522
+psc-status,wire_length_um,633284
