@@ -39,10 +39,14 @@ step() {
   count "$1"
 }
 
-# Sources: lock, design, testbench, coverage and mutants, beside the layout steps
+# Sources: lock, design, testbench, coverage and mutants of release 1.0 and of release 1.2's patched copies,
+# beside the layout steps
 echo "CI: function: make signoff-function, in the background"
-run function make signoff-function &
+run function make signoff-function FLOW_THREADS=6 &
 function_job=$!
+echo "CI: status-function: make status-signoff-function, in the background"
+run status-function make status-signoff-function FLOW_THREADS=6 &
+status_function_job=$!
 
 # Hit latency of the RTL, and its check on the bad case
 step latency make own-hit-latency own-hit-latency-bad
@@ -62,9 +66,8 @@ step status-synth make status-synth
 
 wait $function_job
 count function
-
-# Release 1.2's bench, coverage and mutants on the patched copies
-step status-function make status-signoff-function
+wait $status_function_job
+count status-function
 
 echo "CI: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
