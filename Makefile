@@ -32,7 +32,8 @@ STATUS = STATUS_RELEASE=1 FLOW_BUILD=$(STATUS_DIR) LAYOUT_CONFIG=flow/status/con
          BENCH_DESIGN=$(STATUS_DIR)/design.json BENCH_BUILD=$(STATUS_DIR)/sim OWN_RTL=$(STATUS_DIR)/rtl \
          OWN=build/own-status VIEWS_OWN=build/views-status SIGNOFF_CONFIG=signoff/psc_status.toml SIGNOFF_OUT=build/signoff-status \
          OWN_UTILIZATION_PCT=67.6 HANDOFF=handoff/psc-status OWN_CHAINS=build/compact/reports/asap7/psc/base/scan_chains.txt \
-         OWN_PLACED=build/compact/results/asap7/psc/base/3_place.odb OWN_DEF=build/compact/psc_placed.def
+         OWN_PLACED=build/compact/results/asap7/psc/base/3_place.odb OWN_DEF=build/compact/psc_placed.def \
+         FLOORPLAN_CONFIG=flow/compact/config.mk
 
 status-patch:
 	$(STATUS_APPLY)
@@ -60,7 +61,7 @@ ifeq ($(STATUS_RELEASE),1)
 # environment as well.
 STATUS_SETTINGS = STATUS_RELEASE FLOW_BUILD LAYOUT_CONFIG LAYOUT_FILES SYNTH_SOURCES ECO_SOURCE ECO_SCRIPT LAYOUT_TARGETS \
                   BENCH_DESIGN BENCH_BUILD OWN_RTL OWN VIEWS_OWN SIGNOFF_CONFIG SIGNOFF_OUT OWN_UTILIZATION_PCT HANDOFF \
-                  OWN_CHAINS OWN_PLACED OWN_DEF STATUS_PATCHES
+                  OWN_CHAINS OWN_PLACED OWN_DEF FLOORPLAN_CONFIG STATUS_PATCHES
 
 $(ECO_SOURCE)/6_final.odb: FORCE
 	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(STATUS_SETTINGS),-u $(setting)) \

@@ -20,6 +20,7 @@ OWN_SPEF     ?= $(if $(findstring 6_final,$(OWN_DB)),$(wildcard $(OWN_RESULTS)/6
 OWN_SYNTH    ?= $(OWN_FLOW)/synth/psc.v
 OWN_CHAINS   ?= $(OWN_REPORTS)/scan_chains.txt
 OWN_DEF      ?= $(OWN_FLOW)/psc_placed.def
+FLOORPLAN_CONFIG ?= $(LAYOUT_CONFIG)
 OWN_SDC       = constraints/psc_func.sdc
 OWN_RTL      ?= rtl
 
@@ -218,7 +219,7 @@ own-floorplan-bad:
 	python3 tests/cases/floorplan_bad/make_bad_case.py --def $(OWN_DEF) --out-def $(OWN)/floorplan_bad/psc.def \
 	  --out-netlist $(OWN)/floorplan_bad/psc.v
 	python3 scripts/check_floorplan.py --expect-fail tests/cases/floorplan_bad/expected.txt \
-	  --def $(OWN)/floorplan_bad/psc.def --netlist $(OWN)/floorplan_bad/psc.v --config $(LAYOUT_CONFIG)
+	  --def $(OWN)/floorplan_bad/psc.def --netlist $(OWN)/floorplan_bad/psc.v --config $(FLOORPLAN_CONFIG)
 
 # Every own check, on the layout under test and on its bad input
 OWN_CHECKS = own-scan-shift own-scan-shift-bad own-reset-x own-reset-x-bad own-utilization own-utilization-bad \
