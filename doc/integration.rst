@@ -247,7 +247,7 @@ Release 1.2 is release 1.1 with the read-only registers STATUS (0x04) and CREDIT
 It was built as a functional ECO on release 1.1's routed layout: 43 cells were added in free sites beside the logic that they serve, no cell of release 1.1 moved, and only the new nets and the nets that gained or lost a pin were routed again.
 The ports, pins, outline, clock tree, scan chains, supply grid and constraints are release 1.1's, and the sign-off configuration ``psc-status`` checks the ports, pin order, outline, placement and clock tree against release 1.1's final DEF.
 ``make status-views`` builds its views into ``build/status/views``, and the small ones are committed in ``handoff/psc-status``.
-The figures below are those of run R17.
+The figures below are those of run R17, which run R19 repeated.
 
 .. list-table::
    :header-rows: 1

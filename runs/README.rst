@@ -211,3 +211,25 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 8,081
      - 61,473
      - ``r17_status_eco.rst``
+   * - R18
+     - 948b2a2
+     - all three releases from a clean checkout, ``--release``: sign-off passed on each, release 1.2's floorplan check on its bad case failed
+     - +49.9, +55.1 and +55.1
+     - 0
+     - +8.7, +12.3 and +12.3
+     - 221, 432 and incremental
+     - 0
+     - 7,879, 8,076 and 8,081
+     - 57,891, 61,429 and 61,473
+     - ``r19_release_signoff.rst``
+   * - R19
+     - 73269b4
+     - all three releases from a clean checkout, ``--release``, then ``--record``
+     - +49.9, +55.1 and +55.1
+     - 0
+     - +8.7, +12.3 and +12.3
+     - 221, 432 and incremental
+     - 0
+     - 7,879, 8,076 and 8,081
+     - 57,891, 61,429 and 61,473
+     - ``r19_release_signoff.rst``

@@ -7,40 +7,42 @@ It is one flat block on ASAP7 with a 1.067 GHz core clock, a 250 MHz register ri
 <img src="doc/psc_layout.png" width="400" alt="Layout of psc, release 1.0"> <img src="doc/psc_compact_layout.png" width="360" alt="Layout of psc, release 1.1">
 
 The pictures are the routed layouts of release 1.0 (run R09, left) and release 1.1, the compact outline (run R14, right), drawn by `make picture` and `make compact-picture` from the final DEF: data banks along the south edge, tags and aligner above them, fill buffer under the AXI pins, image store on the east edge.
+Release 1.2 is release 1.1's layout with two status registers added by an ECO, whose cells and wires `doc/psc_status_eco.png` marks (run R17).
 
-**Status: two releases, both signed off.** Release 1.0 is commit 6c396d7 (run R09), in a 277.668 x 140.130 um outline.
+**Status: three releases, all signed off.** Release 1.0 is commit 6c396d7 (run R09), in a 277.668 x 140.130 um outline.
 Release 1.1 is the same netlist in a 248.940 x 124.470 um outline, 80% of the area, and is commit 2390a73 (run R16).
-Run R16 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 2390a73, which built and signed off both layouts and gave `SIGNOFF PASS` for `psc` and for `psc-compact`, with every own check passing on both, and `--record` runs of each configuration on the same build then renewed runs/signoff.csv unchanged (runs/r16_release_signoff.rst).
+Release 1.2 is release 1.1 with the read-only registers STATUS and CREDIT_WAIT, built as an ECO on release 1.1's routed layout, and is commit 73269b4 (run R19).
+Run R19 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 73269b4, which built all three layouts and gave `SIGNOFF PASS` for `psc` and `psc-compact`, with every own check passing on all three. Its sign-off of `psc-status` was killed for want of memory, because record runs had been started beside it, and `signoff run signoff/psc_status.toml --release` run alone on the same build gave `SIGNOFF PASS psc-status`. `--record` runs of each configuration on that build then left runs/signoff.csv unchanged (runs/r19_release_signoff.rst).
 
 ## Targets and results
 
 Each figure names the run and commit that measured it.
-Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12 and R16 repeated exactly, and release 1.1's those of run R16 (commit 2390a73).
+Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12, R16, R18 and R19 repeated exactly, release 1.1's those of run R16 (commit 2390a73), which R18 and R19 repeated, and release 1.2's those of run R19 (commit 73269b4).
 
-| Target | Specification | Release 1.0 | Run, commit | Release 1.1 | Run, commit |
-|---|---|---|---|---|---|
-| Setup at SS with 5% OCV, both modes | slack >= 0 at 937 ps | +49.9 ps (sign-off) | R09, 1ef5ef4 | +55.1 ps (sign-off) | R16, 2390a73 |
-| Setup at TT and FF, func | slack >= 0 | +189.3 and +247.7 ps (sign-off) | R09, 1ef5ef4 | +185.3 and +250.5 ps (sign-off) | R16, 2390a73 |
-| Hold at FF, both modes | slack >= 0; release 1.1 at least release 1.0's | +8.7 ps (sign-off) | R09, 1ef5ef4 | +12.3 ps (sign-off) | R16, 2390a73 |
-| Hold at SS and TT, func | slack >= 0 | +13.4 and +15.7 ps (sign-off) | R09, 1ef5ef4 | +32.1 and +21.0 ps (sign-off) | R16, 2390a73 |
-| Hit latency, accepted handle to the first write at an image store macro | <= 7 cycles | 7 cycles into an idle block; 17 for the second of two binds on consecutive edges (own check) | R09, 1ef5ef4 | the same RTL and check, 7 cycles | R16, 2390a73 |
-| Sustained hit binds at six lanes | <= 11 cycles, `bench_lanes` = 6 | 11.00 cycles a bind, 6 lanes (sign-off) | R09, 1ef5ef4 | 11.00 cycles a bind (sign-off) | R16, 2390a73 |
-| Die area | <= 38,910 um2; release 1.1 <= 31,100 um2 | 38,909.6 um2, 277.668 x 140.130 um (sign-off) | R09, 1ef5ef4 | 30,985.6 um2, 248.940 x 124.470 um (sign-off) | R16, 2390a73 |
-| Utilization of the synthesized netlist | 53% at the freeze; release 1.1 what its outline gives | 53.63% (own check) | R09, 1ef5ef4 | 67.59% against 67.6% (own check) | R16, 2390a73 |
-| Ports, edges and pin order | release 1.1 as release 1.0 | | | 829 pins on the same edges in the same order (sign-off frozen check against release 1.0's final DEF) | R16, 2390a73 |
-| Clock skew, flops and 32 SRAM clock pins | <= 80 ps | 69.0 ps at SS (own check); 32.3 ps over registers (sign-off) | R09, 1ef5ef4 | 49.2 ps at SS (own check); 32.7 ps over registers (sign-off) | R16, 2390a73 |
-| Insertion delay at the clock pin | <= 350 ps | 284.3 ps at SS with the port's driver (own check); 271.9 ps without it (insertion report) | R09, 1ef5ef4 | 276.5 ps (own check); 268.8 ps (insertion report) | R16, 2390a73 |
-| Insertion delay at `clk`, min / max / mean over flops and SRAM pins, no driver | given to the top | SS 216.3 / 271.9 / 242.7 ps, TT 159.2 / 203.9 / 181.1 ps, FF 126.7 / 167.5 / 147.7 ps (insertion report) | R09, 1ef5ef4 | SS 233.4 / 268.8 / 250.2 ps, TT 169.5 / 204.7 / 186.5 ps, FF 133.7 / 170.0 / 151.2 ps (insertion report) | R16, 2390a73 |
-| Insertion delay at `ring_clk`, min / max / mean over 57 flops | given to the top | SS 97.1 / 101.8 / 101.2 ps, TT 73.6 / 78.2 / 77.6 ps, FF 60.1 / 65.2 / 64.6 ps (insertion report) | R09, 1ef5ef4 | SS 93.8 / 96.2 / 95.7 ps, TT 71.4 / 73.2 / 72.8 ps, FF 58.7 / 60.4 / 60.0 ps (insertion report) | R16, 2390a73 |
-| Timing models against the flat layout, 65 ports | <= 3 ps | 0.65 ps at SS, 1.92 ps at TT, 2.12 ps at FF (own check) | R09, 1ef5ef4 | 0.67, 0.50 and 0.58 ps (own check) | R16, 2390a73 |
-| Hold buffers, share of cell area | < 10% | 3.25% (own check) | R09, 1ef5ef4 | 5.16% (own check) | R16, 2390a73 |
-| SLVT, share of cells | <= 25% | 2.3% (own check) | R09, 1ef5ef4 | 2.1% (own check) | R16, 2390a73 |
-| Idle standard-cell power, share of sustained | <= 15% | 3.19%, 0.959 of 30.020 mW (own check, gate-level activity of the workload run, TT) | R09, 1ef5ef4 | 3.25%, 0.987 of 30.343 mW (own check) | R16, 2390a73 |
-| Static IR drop per rail | <= 3% | 2.12% (sign-off) | R09, 1ef5ef4 | 1.90% (sign-off) | R16, 2390a73 |
-| Testbench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 99.6% and 99.5%, 29 of 30 and 19 of 20 (sign-off), with the cases of review rows H-1 and H-2 | R12, 56d0e73 | the same, and the gate-level runs on release 1.1's netlist (sign-off) | R16, 2390a73 |
-| Scan shift and reset | every chain shifts, no control output unknown after reset | 8 of 8 chains, none unknown (own checks) | R09, 1ef5ef4 | 8 of 8 chains, none unknown (own checks) | R16, 2390a73 |
-| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS and routing clean (sign-off) | R09, 1ef5ef4 | the same (sign-off) | R16, 2390a73 |
-| Cells | about 50,000 | 46,466 synthesized, 57,891 placed and routed | R09, 1ef5ef4 | 46,466 synthesized (the same netlist), 61,429 placed and routed | R16, 2390a73 |
+| Target | Specification | Release 1.0 | Run, commit | Release 1.1 | Run, commit | Release 1.2 | Run, commit |
+|---|---|---|---|---|---|---|---|
+| Setup at SS with 5% OCV, both modes | slack >= 0 at 937 ps | +49.9 ps (sign-off) | R09, 1ef5ef4 | +55.1 ps (sign-off) | R16, 2390a73 | +55.1 ps (sign-off); +252.3 ps on the new paths (ECO report) | R19, 73269b4 |
+| Setup at TT and FF, func | slack >= 0 | +189.3 and +247.7 ps (sign-off) | R09, 1ef5ef4 | +185.3 and +250.5 ps (sign-off) | R16, 2390a73 | +184.7 and +250.7 ps (sign-off) | R19, 73269b4 |
+| Hold at FF, both modes | slack >= 0; releases 1.1 and 1.2 at least release 1.0's | +8.7 ps (sign-off) | R09, 1ef5ef4 | +12.3 ps (sign-off) | R16, 2390a73 | +12.3 ps (sign-off); +45.5 ps on the new paths (ECO report) | R19, 73269b4 |
+| Hold at SS and TT, func | slack >= 0 | +13.4 and +15.7 ps (sign-off) | R09, 1ef5ef4 | +32.1 and +21.0 ps (sign-off) | R16, 2390a73 | +32.1 and +21.0 ps (sign-off) | R19, 73269b4 |
+| Hit latency, accepted handle to the first write at an image store macro | <= 7 cycles | 7 cycles into an idle block; 17 for the second of two binds on consecutive edges (own check) | R09, 1ef5ef4 | the same RTL and check, 7 cycles | R16, 2390a73 | 7 cycles on the patched RTL (own check) | R19, 73269b4 |
+| Sustained hit binds at six lanes | <= 11 cycles, `bench_lanes` = 6 | 11.00 cycles a bind, 6 lanes (sign-off) | R09, 1ef5ef4 | 11.00 cycles a bind (sign-off) | R16, 2390a73 | 11.00 cycles a bind (sign-off) | R19, 73269b4 |
+| Die area | <= 38,910 um2; releases 1.1 and 1.2 <= 31,100 um2 | 38,909.6 um2, 277.668 x 140.130 um (sign-off) | R09, 1ef5ef4 | 30,985.6 um2, 248.940 x 124.470 um (sign-off) | R16, 2390a73 | 30,985.6 um2, release 1.1's outline (sign-off) | R19, 73269b4 |
+| Utilization of the synthesized netlist | 53% at the freeze; release 1.1 what its outline gives | 53.63% (own check) | R09, 1ef5ef4 | 67.59% against 67.6% (own check) | R16, 2390a73 | 67.64% against 67.6% (own check) | R19, 73269b4 |
+| Ports, edges and pin order; ECO | release 1.1 as release 1.0; release 1.2 moves no cell of release 1.1 | | | 829 pins on the same edges in the same order (sign-off frozen check against release 1.0's final DEF) | R16, 2390a73 | release 1.1's ports, pin order, outline, placement and clock tree; 44 cells added, none moved, removed or resized, 103 nets routed again (sign-off frozen check against release 1.1's final DEF) | R19, 73269b4 |
+| Clock skew, flops and 32 SRAM clock pins | <= 80 ps | 69.0 ps at SS (own check); 32.3 ps over registers (sign-off) | R09, 1ef5ef4 | 49.2 ps at SS (own check); 32.7 ps over registers (sign-off) | R16, 2390a73 | 49.3 ps at SS (own check) | R19, 73269b4 |
+| Insertion delay at the clock pin | <= 350 ps | 284.3 ps at SS with the port's driver (own check); 271.9 ps without it (insertion report) | R09, 1ef5ef4 | 276.5 ps (own check); 268.8 ps (insertion report) | R16, 2390a73 | 276.6 ps (own check); 268.8 ps (insertion report) | R19, 73269b4 |
+| Insertion delay at `clk`, min / max / mean over flops and SRAM pins, no driver | given to the top | SS 216.3 / 271.9 / 242.7 ps, TT 159.2 / 203.9 / 181.1 ps, FF 126.7 / 167.5 / 147.7 ps (insertion report) | R09, 1ef5ef4 | SS 233.4 / 268.8 / 250.2 ps, TT 169.5 / 204.7 / 186.5 ps, FF 133.7 / 170.0 / 151.2 ps (insertion report) | R16, 2390a73 | SS 233.4 / 268.8 / 250.3 ps, TT 169.5 / 204.7 / 186.6 ps, FF 133.7 / 170.1 / 151.2 ps (insertion report) | R19, 73269b4 |
+| Insertion delay at `ring_clk`, min / max / mean over 57 flops | given to the top | SS 97.1 / 101.8 / 101.2 ps, TT 73.6 / 78.2 / 77.6 ps, FF 60.1 / 65.2 / 64.6 ps (insertion report) | R09, 1ef5ef4 | SS 93.8 / 96.2 / 95.7 ps, TT 71.4 / 73.2 / 72.8 ps, FF 58.7 / 60.4 / 60.0 ps (insertion report) | R16, 2390a73 | SS 93.9 / 96.3 / 95.9 ps, TT 71.5 / 73.3 / 72.9 ps, FF 58.8 / 60.5 / 60.1 ps (insertion report) | R19, 73269b4 |
+| Timing models against the flat layout, 65 ports | <= 3 ps | 0.65 ps at SS, 1.92 ps at TT, 2.12 ps at FF (own check) | R09, 1ef5ef4 | 0.67, 0.50 and 0.58 ps (own check) | R16, 2390a73 | 0.67, 0.49 and 0.58 ps (own check) | R19, 73269b4 |
+| Hold buffers, share of cell area | < 10% | 3.25% (own check) | R09, 1ef5ef4 | 5.16% (own check) | R16, 2390a73 | 5.16% (own check) | R19, 73269b4 |
+| SLVT, share of cells | <= 25% | 2.3% (own check) | R09, 1ef5ef4 | 2.1% (own check) | R16, 2390a73 | 2.1% (own check) | R19, 73269b4 |
+| Idle standard-cell power, share of sustained | <= 15% | 3.19%, 0.959 of 30.020 mW (own check, gate-level activity of the workload run, TT) | R09, 1ef5ef4 | 3.25%, 0.987 of 30.343 mW (own check) | R16, 2390a73 | 3.25%, 0.987 of 30.353 mW (own check) | R19, 73269b4 |
+| Static IR drop per rail | <= 3% | 2.12% (sign-off) | R09, 1ef5ef4 | 1.90% (sign-off) | R16, 2390a73 | 1.90% (sign-off) | R19, 73269b4 |
+| Testbench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 99.6% and 99.5%, 29 of 30 and 19 of 20 (sign-off), with the cases of review rows H-1 and H-2 | R12, 56d0e73 | the same, and the gate-level runs on release 1.1's netlist (sign-off) | R16, 2390a73 | 12 runs pass, two of them the status test, 99.40% and 99.29%, 29 of 30 and 19 of 20 (sign-off); 11 of 11 status fault cases caught (own check) | R19, 73269b4 |
+| Scan shift and reset | every chain shifts, no control output unknown after reset | 8 of 8 chains, none unknown (own checks) | R09, 1ef5ef4 | 8 of 8 chains, none unknown (own checks) | R16, 2390a73 | 8 of 8 chains, none unknown (own checks) | R19, 73269b4 |
+| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS and routing clean (sign-off) | R09, 1ef5ef4 | the same (sign-off) | R16, 2390a73 | the same (sign-off) | R19, 73269b4 |
+| Cells | about 50,000 | 46,466 synthesized, 57,891 placed and routed | R09, 1ef5ef4 | 46,466 synthesized (the same netlist), 61,429 placed and routed | R16, 2390a73 | 46,449 synthesized from the patched RTL, 61,473 placed and routed | R19, 73269b4 |
 
 Every figure through the SRAM macros rests on their typical-only views with a 10% derate, and the IR drop on the macros' stated power, so these are estimates.
 
@@ -78,6 +80,18 @@ The specification's Floorplan section (Compact outline) derives its sizes beside
 
 Release 1.1 meets the die area goal with the first floorplan that was laid out to the end, so no other floorplan was taken to sign-off.
 
+## Release 1.2
+
+Release 1.2 is commit 73269b4: release 1.1 with two read-only registers, STATUS (0x04: binds in flight, invalidates held, miss entries busy) and CREDIT_WAIT (0x05: the units whose next write waits for a credit), which tell firmware what the block waits on when it stops taking binds (interface document, Status registers).
+It was built as a change after hand-off: release 1.1's RTL, testbench, constraints and scripts stay as they are, `eco/status_rtl.patch` and `eco/status_tb.patch` are applied to copies in `build/status`, and `flow/status_eco.tcl` changes release 1.1's routed database.
+Run R19 signed it off on a clean checkout of commit 73269b4 in the same run as releases 1.0 and 1.1.
+
+- The ECO adds 43 cells in front of the read data flops and beside the field sources, in free sites with every cell of release 1.1 fixed, and the repair of the new nets adds one buffer. Only the 103 new or changed nets are routed again (run R17).
+- The sign-off configuration `signoff/psc_status.toml` (`psc-status`) reads the patched copies, the resynthesized netlist and the ECO's layout, holds ports, pin order, outline, placement and clock tree to release 1.1's final DEF, and has goals of at most 31,100 um2 of die, no cell moved, and release 1.0's 8.7 ps of hold and 49.9 ps of setup. `make status-TARGET` runs any target on release 1.2.
+- The test patch adds test `status`, which checks every read of the two registers against the interface document, and eleven fault cases, each a copy of the patched RTL with one field broken, that the bench must catch (`scripts/check_status_cases.py`, an own check of release 1.2).
+- A review of the ECO plan gave rows E-1 to E-5 of the review table. Its main finding, cells and nets of the same name, was mended before sign-off.
+- `doc/psc_status_eco.png` shows release 1.1's layout with the ECO's cells marked and its nets drawn, and the integration notes give release 1.2's figures beside release 1.1's.
+
 ## Weaknesses
 
 These weaknesses are listed and do not fail:
@@ -92,6 +106,10 @@ These weaknesses are listed and do not fail:
 - Release 1.1's scan chains keep release 1.0's lengths and inverted ends, but their flops follow the compact placement, so test patterns differ between the releases.
 - The pipeline liveness run proves the property only for a prefetch that comes with the first bind and an invalidate that comes with the third bind at the latest (models document, Liveness run).
 - Sign-off reads the compact core as 235.6 um wide, from its rows, because no row reaches the east image store column at the core edge; the floorplan check takes the 246.132 um core of the settings.
+- No single `make signoff` has yet given all three verdicts in one run: in run R19 the sign-off of `psc-status` was killed for want of memory by record runs started beside it, and its `--release` verdict comes from a run of its own on R19's build (run R18 had given all three, with one own check of release 1.2 failing).
+- Release 1.2's setup at TT is 0.6 ps below release 1.1's, on a path of release 1.1 whose neighbouring wires were extracted again (run R17).
+- The status test cannot tell a CREDIT_WAIT bit that changes one edge late, nor a miss entry freed early after its last beat, because the interface document ties neither to an exact edge at the ports.
+- The CREDIT_WAIT bits come from the next state of the drain's held flags, which is zero during a core reset. A read then is discarded anyway, so no read can show the difference.
 - Every figure through the SRAM macros, and the static drop, rests on their typical-only views and stated power, so these are estimates.
 
 ## Using the repository
@@ -100,25 +118,26 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, testbench, coverage, mutants) in the background, the hit-latency check, and for each release the flow through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF; it ends with `N passed, M failed` |
-| `make sim` | the testbench's twelve runs in Verilator |
+| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, testbench, coverage, mutants) in the background, the hit-latency check, and for each release the flow through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF; for release 1.2 the patches applied to copies, synthesis of the patched RTL and sign-off of its sources and bench; it ends with `N passed, M failed` |
+| `make sim` | the testbench's twelve runs in Verilator (`make status-sim` for release 1.2's) |
 | `make model` | the two protocol models (Murphi) and the search of the image store write queues, outside CI, each within five minutes |
 | `make gds views picture` | every layout stage to the GDS, the hand-off views and the picture |
-| `make signoff` | for release 1.0 and then release 1.1, every stage from a clean checkout, the views, the whole sign-off and the own checks |
+| `make signoff` | for releases 1.0, 1.1 and 1.2 in turn, every stage from a clean checkout, the ECO, the views, the whole sign-off and the own checks |
 | `make compact-TARGET` | any target on release 1.1's layout, such as `make compact-gds compact-views` |
+| `make status-TARGET` | any target on release 1.2, such as `make status-gds status-views` (with release 1.1 built under it), `make status-sim` for its bench, `make status-report-eco` for the new paths and `make status-eco-picture` |
 | `make views insertion power handoff` | renews the committed views in `handoff/psc` (`compact-` for `handoff/psc-compact`) |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure |
 | `make views-check insertion power` | the timing views against the flat layout, the insertion delay by corner, and idle against sustained power |
 | `make report-hold report-clock-sinks` | the worst hold endpoints at FF by class, and the clock sinks that set the skew |
 | `make report-congestion` | the global route overflow by layer, region and unit, with a heat map over the die; `OWN_CONGESTION_BEFORE` sets an earlier run's flow folder beside it |
 
-`build/` holds every generated file and is never committed. The hand-off views that are too large to commit (GDS, netlist, parasitics) are rebuilt by `make views` and `make compact-views`.
+`build/` holds every generated file and is never committed. The hand-off views that are too large to commit (GDS, netlist, parasitics) are rebuilt by `make views`, `make compact-views` and `make status-views`.
 
 ## Documents
 
 - `doc/specification.rst`: the plan, with units, pipeline, memories, floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
-- `doc/integration.rst`: notes for the engine top, with the hand-off views of both releases
+- `doc/integration.rst`: notes for the engine top, with the hand-off views of every release
 - `doc/design_review.rst`: the review table, the directed cases of the protocol model and the mutant survivors
 - `doc/models.rst`: the protocol models and the write queue search
 - `runs/`: the table of runs and a record of each run that decided something
