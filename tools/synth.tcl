@@ -39,7 +39,12 @@ set_keep_hierarchy -all -across
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build
-synthesize -stages $out/stages
+# A grade whose clock the default effort misses asks for more by SYNTH_EFFORT.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 
 # Netlist and reports
 write_netlist -flat -paths $out/$::env(SYNTH_TOP).v

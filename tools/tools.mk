@@ -4,6 +4,9 @@
 SYNTH        = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
+# Synthesis effort of release 1.3; the earlier releases take the default
+FAST_SYNTH_EFFORT = high
+
 # Place and route, which the flow scripts run in place of OpenROAD
 PNR_EXE      = /usr/local/bin/laypnr
 
