@@ -21,7 +21,12 @@ OWN_SYNTH    ?= $(OWN_FLOW)/synth/psc.v
 OWN_CHAINS   ?= $(OWN_REPORTS)/scan_chains.txt
 OWN_DEF      ?= $(OWN_FLOW)/psc_placed.def
 FLOORPLAN_CONFIG ?= $(LAYOUT_CONFIG)
-OWN_SDC       = constraints/psc_func.sdc
+FUNC_SDC     ?= constraints/psc_func.sdc
+CORE_PERIOD_PS ?= 937
+OWN_SDC       = $(FUNC_SDC)
+CORE_PERIOD_NS = $(shell echo $(CORE_PERIOD_PS) | awk '{printf "%g", $$1 / 1000}')
+SHIFT_SDC    ?= constraints/psc_shift.sdc
+OWN_MODE_SDCS = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 OWN_RTL      ?= rtl
 
 # Libraries by corner
@@ -52,7 +57,7 @@ OWN_SIM_RUN = env SIM_THREADS=$(OWN_THREADS) SIM_TIMEOUT=$(OWN_TIMEOUT) $(SIM_RU
 .PHONY: report-eco own-checks own-scan-shift own-scan-shift-bad own-reset-x own-reset-x-bad own-utilization own-utilization-bad \
         own-clock-tree own-clock-tree-bad own-hold-buffers own-hold-buffers-bad own-slvt own-slvt-bad \
         own-idle-power own-idle-power-bad own-floorplan-bad own-hit-latency own-hit-latency-bad \
-        report-hold report-clock-sinks report-congestion report-congestion-bad
+        report-hold report-setup-classes report-clock-sinks report-congestion report-congestion-bad
 
 # Run a check on its bad input, and pass only if it fails there with every line of the expected messages
 # $(1) command, $(2) log, $(3) file of expected lines
@@ -137,7 +142,7 @@ define own_clock_tree
 	status=0; for corner in $(OWN_CORNERS); do \
 	  OWN_CORNER=$${corner%%:*} OWN_LIBS="$(call own_libs,$${corner##*:})" OWN_DB=$(1) OWN_SPEF=$(2) \
 	  OWN_SKEW_LIMIT_PS=$(OWN_SKEW_PS) OWN_INSERTION_LIMIT_PS=$(OWN_INSERTION_PS) \
-	  OWN_MACRO_CLOCK_PINS=32 OWN_PERIOD_PS=937 \
+	  OWN_MACRO_CLOCK_PINS=32 OWN_PERIOD_PS=$(CORE_PERIOD_PS) \
 	  $(OWN_PNR) scripts/check_clock_tree.tcl || status=1; \
 	done; exit $$status
 endef
@@ -188,7 +193,7 @@ OWN_DUMP_FROM_NS = 3000
 define own_activity
 	$(call own_netlist,$(1),$(2))
 	printf '%s\n' $(call OWN_GATE_MODELS,$(2)) $(2)/psc.v tb/psc_ref.sv tb/psc_tb.sv tests/psc_power_tb.sv > $(2)/files.f
-	$(OWN_SIM_RUN) $(2)/files.f psc_power_tb $(2)/workload.log +test=workload +period_ns=0.937 \
+	$(OWN_SIM_RUN) $(2)/files.f psc_power_tb $(2)/workload.log +test=workload +period_ns=$(CORE_PERIOD_NS) \
 	  +dump=$(abspath $(2))/workload.vcd +dump_from_ns=$(OWN_DUMP_FROM_NS) || { tail -20 $(2)/workload.log; exit 1; }
 	@grep -E '^(FIGURE|BENCH)' $(2)/workload.log
 endef
@@ -266,11 +271,29 @@ report-eco:
 report-hold:
 	@mkdir -p $(OWN)/reports
 	@test -n "$(OWN_REPORT_SPEF)" || { echo "Own: report-hold needs the extracted parasitics of $(OWN_REPORT_DB)"; exit 1; }
-	for mode in func shift; do \
+	for pair in $(OWN_MODE_SDCS); do \
+	  mode=$${pair%%:*}; \
 	  OWN_MODE=$$mode OWN_HOLD_ENDPOINTS=10 OWN_CORNER=FF OWN_DB=$(OWN_REPORT_DB) OWN_SPEF=$(OWN_REPORT_SPEF) \
-	    OWN_LIBS="$(call own_libs,FF)" OWN_SDC=constraints/psc_$$mode.sdc $(OWN_PNR) scripts/report_hold.tcl \
+	    OWN_LIBS="$(call own_libs,FF)" OWN_MODE_SDC=$${pair#*:} $(OWN_PNR) scripts/report_hold.tcl \
 	    > $(OWN)/reports/hold_$$mode.log 2>&1 || { tail $(OWN)/reports/hold_$$mode.log; exit 1; }; \
 	  grep '^hold:' $(OWN)/reports/hold_$$mode.log; \
+	done
+
+# Setup endpoints under OWN_CLASS_SLACK_PS at SS in each mode, by class, with the worst path of each. Give FUNC_SDC
+# to time a layout at another grade's clock.
+OWN_CLASS_SLACK_PS ?= 0
+
+report-setup-classes:
+	@mkdir -p $(OWN)/reports
+	@test -n "$(OWN_REPORT_SPEF)" || { echo "Own: report-setup-classes needs the extracted parasitics of $(OWN_REPORT_DB)"; exit 1; }
+	@for pair in $(OWN_MODE_SDCS); do \
+	  mode=$${pair%%:*}; \
+	  OWN_MODE=$$mode OWN_CORNER=SS OWN_SLACK_PS=$(OWN_CLASS_SLACK_PS) OWN_ALIGNER='u_lookup.*pair_data*' \
+	    OWN_DB=$(OWN_REPORT_DB) OWN_SPEF=$(OWN_REPORT_SPEF) OWN_LIBS="$(call own_libs,SS)" OWN_MODE_SDC=$${pair#*:} \
+	    $(OWN_PNR) scripts/report_setup_classes.tcl > $(OWN)/reports/setup_classes_$$mode.log 2>&1 \
+	    || { tail $(OWN)/reports/setup_classes_$$mode.log; exit 1; }; \
+	  grep '^classes:' $(OWN)/reports/setup_classes_$$mode.log; \
+	  grep -q '^classes: end' $(OWN)/reports/setup_classes_$$mode.log || exit 1; \
 	done
 
 report-clock-sinks:

@@ -14,7 +14,7 @@ read_spef $::env(OWN_SPEF)
 # Read the mode's constraints with the tree built, so that the port budgets count from its mean arrival
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-read_sdc $::env(OWN_SDC)
+read_sdc $::env(OWN_MODE_SDC)
 set_propagated_clock [all_clocks]
 
 # Sort each endpoint into its class
