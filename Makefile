@@ -47,12 +47,14 @@ ifeq ($(STATUS_RELEASE),1)
 OWN_CHECKS += own-status-cases own-status-cases-bad
 endif
 
+STATUS_CASE_ARGS ?=
+
 own-status-cases:
-	python3 scripts/check_status_cases.py --threads $(OWN_THREADS) --out $(OWN)/status_cases
+	python3 scripts/check_status_cases.py --threads $(OWN_THREADS) --out $(OWN)/status_cases $(STATUS_CASE_ARGS)
 
 own-status-cases-bad:
 	$(call own_expect_failure,python3 scripts/check_status_cases.py --threads $(OWN_THREADS) \
-	  --cases tests/cases/status_fields_bad --out $(OWN)/status_cases_bad,$(OWN)/status_cases_bad/check.log,\
+	  --cases tests/cases/status_fields_bad --out $(OWN)/status_cases_bad $(STATUS_CASE_ARGS),$(OWN)/status_cases_bad/check.log,\
 	  tests/cases/status_fields_bad/expected.txt)
 
 # Release 1.1's final database under the ECO, and its placed DEF for the floorplan check's bad case
@@ -77,3 +79,46 @@ status-eco-picture: status-patch
 	  PICTURE_WIDTH=800 PICTURE_VIEW=picture_eco_view.tcl QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(STATUS_DIR)/eco_picture.log 2>&1 || { tail -20 $(STATUS_DIR)/eco_picture.log; exit 1; }
 	@test -f $(ECO_PICTURE)
+
+# Release 1.3, the 1.2 GHz grade
+# Release 1.2's function, from the same patches on copies in build/fast, synthesized and laid out anew for an 833 ps
+# core clock in release 1.1's outline and pins. Its design description gives the bench the new period. Synthesis
+# runs at a higher effort, whose netlist needs fewer SLVT cells to close (run R21). Each target runs on release 1.3
+# as fast-TARGET.
+FAST_DIR     = build/fast
+FAST_PATCHES = $(STATUS_PATCHES)
+FAST_CLOCK   = --clock=clk=0.833
+FAST_APPLY   = python3 scripts/apply_eco.py --out $(FAST_DIR) $(foreach patch,$(FAST_PATCHES),--patch $(patch)) \
+               --plusargs eco/status_plusargs.txt $(FAST_CLOCK) --flow-config flow/fast/config.mk \
+               --sdc constraints/psc_fast_func.sdc
+FAST = FAST_RELEASE=1 FLOW_BUILD=$(FAST_DIR) LAYOUT_CONFIG=flow/fast/config.mk SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) \
+       LAYOUT_FILES="flow/compact/pins.tcl flow/compact/pins.txt" SYNTH_SOURCES="$(addprefix $(FAST_DIR)/,$(SYNTH_SOURCES))" \
+       FUNC_SDC=constraints/psc_fast_func.sdc SHIFT_SDC=constraints/psc_fast_shift.sdc CORE_PERIOD_PS=833 \
+       BENCH_DESIGN=$(FAST_DIR)/design.json BENCH_BUILD=$(FAST_DIR)/sim OWN_RTL=$(FAST_DIR)/rtl \
+       OWN=build/own-fast VIEWS_OWN=build/views-fast SIGNOFF_CONFIG=signoff/psc_fast.toml SIGNOFF_OUT=build/signoff-fast \
+       OWN_UTILIZATION_PCT=$(FAST_UTILIZATION_PCT) HANDOFF=handoff/psc-fast FLOORPLAN_CONFIG=flow/fast/config.mk \
+       STATUS_CASE_ARGS="--eco-arg=$(FAST_CLOCK)" LAYOUT_TARGETS="place gds views picture insertion power fast-reference"
+
+# The utilization of the compact core that release 1.3's netlist fills, as its floorplan settings give it
+FAST_UTILIZATION_PCT = $(shell sed -n 's/^export OUTLINE_UTILIZATION *= *//p' flow/fast/config.mk)
+
+fast-patch:
+	$(FAST_APPLY)
+
+fast-%: fast-patch
+	$(MAKE) --no-print-directory $* $(FAST)
+
+ifeq ($(FAST_RELEASE),1)
+OWN_CHECKS += own-status-cases own-status-cases-bad
+endif
+
+# Release 1.2's final DEF, against which release 1.3's ports, pin order and outline are frozen
+ifeq ($(FAST_RELEASE),1)
+FAST_SETTINGS = FAST_RELEASE FLOW_BUILD LAYOUT_CONFIG LAYOUT_FILES SYNTH_SOURCES FUNC_SDC SHIFT_SDC CORE_PERIOD_PS BENCH_DESIGN \
+                BENCH_BUILD OWN_RTL OWN VIEWS_OWN SIGNOFF_CONFIG SIGNOFF_OUT OWN_UTILIZATION_PCT HANDOFF FLOORPLAN_CONFIG \
+                STATUS_CASE_ARGS LAYOUT_TARGETS SYNTH_EFFORT
+
+fast-reference:
+	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(FAST_SETTINGS),-u $(setting)) \
+	  $(MAKE) --no-print-directory status-eco FLOW_THREADS=$(FLOW_THREADS)
+endif

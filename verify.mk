@@ -31,7 +31,8 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command and the own checks
-# Release 1.0 goes first, because the compact layout's frozen check compares its pins with release 1.0's final DEF.
+# Release 1.0 goes first, because the compact layout's frozen check compares its pins with release 1.0's final DEF,
+# and release 1.2 before release 1.3, whose frozen check reads release 1.2's.
 # The command's verdict and the own checks' count are both printed, and either failing fails the target.
 .PHONY: signoff-layout
 
@@ -40,6 +41,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
 	$(MAKE) --no-print-directory signoff-layout $(COMPACT) || status=1; \
 	$(MAKE) --no-print-directory status-signoff-layout || status=1; \
+	$(MAKE) --no-print-directory fast-signoff-layout || status=1; \
 	exit $$status
 
 LAYOUT_TARGETS ?= place gds views picture insertion power

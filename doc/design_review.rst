@@ -2,7 +2,7 @@ Design review
 =============
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
-DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, E-n from the review of the status register ECO of release 1.2, and P-n from the project's own work.
+DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, E-n from the review of the status register ECO of release 1.2, F-n from the review of the 1.2 GHz grade's budgets and layout plan for release 1.3, and P-n from the project's own work.
 A test named here is a run of the top-level testbench (``+test=NAME``), a case is one of its directed steps, a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
@@ -315,6 +315,61 @@ The status column says what was run.
      - minor
      - Corrected in the specification. The select paths hold through four cells, and the least hold slack on a new path at FF is 45.5 ps after routing.
      - ``make status-report-eco``, run R17
+   * - E-6
+     - Release 1.2's bench runs the status test twice in place of two runs of the earlier bench, ``+test=random +seed=9`` and ``+test=miss +seed=11``, because the sign-off command takes at most twelve runs, and no document said so.
+     - minor
+     - Releases 1.2 and 1.3 keep the other ten runs and leave those two out. Both tests still run on their other seeds (8 and 1), and the benches of releases 1.0 and 1.1 run all twelve on the unpatched RTL. The README says so.
+     - bench of psc and psc-compact (twelve runs); bench of psc-status and psc-fast (ten of them and two status runs)
+   * - F-1
+     - The image store's intake (1,947 endpoints at -58.2 ps in run R20) and write select (407 at -59.0 ps) kept 602 failing endpoints at -37.2 ps when every LVT cell on their worst paths of release 1.2's layout was swapped to SLVT in place, and synthesis at high effort estimated a miss of 94 ps on ``intake_read`` to ``write_pointer``. These are the E5 to E6 and E6 to E7 stages, with no spare stage.
+     - serious
+     - Judged on the first layouts before any RTL change. Synthesis for 833 ps and repair at each stage closed both classes: setup at SS was +9.7 ps after global-route repair and +24.7 ps in the final report of attempt B, with no image store endpoint failing. The RTL stays as release 1.2's.
+     - runs R21 and R22, ``make fast-report-setup-classes``
+   * - F-2
+     - The budget table gave port budgets for ideal clocks. Counted from the register's clock pin at SS with the 5% derates, the reference register's early arrival and no pessimism credit on inputs, a register at the mean clock arrival has 398 ps on a command output, 258 ps on an AXI output, 308 ps on a unit output, 588 ps on a scan output, and 384 ps and 343 ps less the flop's setup on command and credit inputs. Synthesis sees the ideal budgets.
+     - major
+     - The specification's table now gives both figures. Synthesis keeps the ideal budgets, because the repair after the tree works against the real ones and closes every port class (run R21).
+     - port rows of ``make fast-report-setup-classes``, sign-off slack of psc-fast
+   * - F-3
+     - The plan said hold does not depend on the period. Swapping the flops on failing paths to SLVT as well took scan hold at FF from 12.4 to 7.8 ps, with 43 endpoints under 8.7 ps, because a chain link is a bare wire from QN to SI.
+     - major
+     - The sentence is corrected. The ECO repairs hold at FF to 11 ps on every endpoint, scan inputs included, and the goal of psc-fast holds sign-off to 8.7 ps.
+     - ``make fast-report-hold``, hold goal of psc-fast
+   * - F-4
+     - The tag-to-aligner row quoted only the path from a macro (-6.5 ps), where the class's worst path starts at a miss entry's state flop and runs through 17 cells of the hit select (161 endpoints at -44.1 ps).
+     - minor
+     - The row now gives both paths.
+     - "tag to aligner" and "macro to aligner" rows of ``make fast-report-setup-classes``
+   * - F-5
+     - The SLVT cap is about 15,400 cells. An in-place swap needed 10,589 SLVT cells and still failed, and synthesis's own 7,336 came on top. The plan did not say which step had taken release 1.2's share from 7.7% to 2.1%.
+     - major
+     - The repair after the clock tree trades spare slack back to LVT cells (release 1.1: 19.0% before it, 2.0% after). Attempt A of run R21 ended at 24.3% and attempt B, from synthesis at high effort, at 19.8%, so B stands, and the ECO's setup margin is kept low.
+     - own SLVT check of release 1.3, ``Cells:`` lines of each stage's log
+   * - F-6
+     - The grade inherited release 1.1's ECO setup margin of 45 ps, which asks the ECO for SLVT cells that the cap cannot spare.
+     - minor
+     - ``flow/fast/config.mk`` sets 15 ps, about 24 ps at sign-off.
+     - run R21
+   * - F-7
+     - The shift constraints bound the crossings and reset inputs to 937 ps, while their comment ties them to the functional mode, which is 833 ps in this grade.
+     - minor
+     - ``constraints/psc_fast_shift.sdc`` bounds them to 833 ps, and psc-fast and the views of release 1.3 read it.
+     - sign-off slack of psc-fast in shift mode
+   * - F-8
+     - The grade's floorplan settings kept release 1.1's utilization of 67.6%.
+     - minor
+     - Set to 67.7% from the netlist that stands (67.73%).
+     - floorplan and own utilization checks of release 1.3
+   * - F-9
+     - The plan blamed the port window for the hold cells on ``cmd_inv_valid``, but that path had 113 ps of hold slack at FF in release 1.2, so most of its 124 ps of delay cells were surplus and cost the 46.5 ps that it missed.
+     - minor
+     - Corrected in the specification. Release 1.3 repairs hold only after the tree, against the real reference register, and its command inputs meet setup.
+     - port rows of ``make fast-report-hold`` and ``make fast-report-setup-classes``
+   * - F-10
+     - Synthesis drops the two 450 ps bounds into the first stage of the handshake synchronizers, because its names of the pins differ from the layout's.
+     - minor
+     - Left as it is: the paths are a flop and a wire, and layout and sign-off read both bounds.
+     - sign-off slack and constrained checks of every release
 
 Directed cases of the pipeline model
 ------------------------------------

@@ -405,6 +405,75 @@ Sizes and margins
    * - Ring gap
      - Six idle words between a data word and the next header.
 
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2's function at a core clock of 833 ps, the faster grade of the engine, whose front end runs at a sixth of the 7.2 Gb/s pin rate of its HBM3.
+Its limits are the specification's limits for that grade: release 1.0's, with the core clock at 833 ps in functional mode, the outside port delays kept at their values in ns, and a die of at most 31,100 um2.
+The ring clock, scan shift at 200 MHz, the uncertainties, drivers and loads, the static drop, the top routing layer, the macros' power and the throughput goals are unchanged.
+Release 1.3 is synthesized and laid out anew from release 1.2's RTL in release 1.1's outline, with release 1.1's pins on the same edges in the same order. Its settings are in ``flow/fast/config.mk``, and its constraints are ``constraints/psc_fast_func.sdc`` and ``constraints/psc_fast_shift.sdc``, release 1.0's with the core period, the scan port delays and the crossing bounds at 833 ps.
+
+Release 1.2's routed layout, timed at 833 ps with its extracted parasitics at SS and the 5% derates (run R20), misses setup by 59.0 ps at worst, on 2,875 endpoints with a total of -61.5 ns; shift mode passes with 317.3 ps to spare.
+No class misses by more than 60 ps, 7% of the period, and every failing path is logic that was synthesized for 937 ps with 7.7% SLVT cells, of which the routed layout kept 2.1%.
+
+.. list-table:: Budgets of the 1.2 GHz grade beside release 1.0's
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.0, 937 ps
+     - Release 1.3, 833 ps
+   * - Core cycle less setup uncertainty
+     - 907 ps
+     - 803 ps
+   * - Tag-to-aligner cycle
+     - 667 ps after the macro's 240 ps of derated access for compare, valid, 4:1 select, the wire across the bank row and the aligner flop's setup; about 560 to 590 ps once the 5% derate on that logic and the skew between the macros' clock pins and the aligner flops are taken out
+     - 563 ps after the same 240 ps; about 460 to 500 ps once the derate (about 25 ps) and the skew are taken out. Release 1.2's layout used 530 ps from the tag's read data to the aligner's D pin, and misses by 6.5 ps on that path, while its worst path into the aligner register starts at a miss entry's state flop and runs through 17 cells of the hit select, 44.1 ps short (run R20)
+   * - Command ports (375 ps outside)
+     - 532 ps for the request register's input logic and the ready outputs
+     - 428 ps with ideal clocks, 398 ps on an output and 384 ps less the flop's setup on an input at SS with the derates; release 1.2's input logic to ``u_req`` took 415 ps, 124 ps of it in four hold delay cells, and misses by 46.5 ps
+   * - AXI ports (515 ps outside)
+     - 392 ps: inputs straight into flops, ``axi_arvalid`` and ``axi_rready`` through the reset gate only
+     - 288 ps with ideal clocks, 258 ps on an output at SS with the derates; release 1.2's ``axi_rready`` path took 273 ps from the clock pin, 76 ps of it in two hold delay cells, and misses by 14.4 ps
+   * - Unit ports (470 ps out, 420 ps in)
+     - 437 ps on outputs and 487 ps on credits, both registered at the port
+     - 333 ps on outputs and 383 ps on credits with ideal clocks, 308 ps and 343 ps less the flop's setup at SS with the derates; release 1.2's credit counter logic misses by 42.3 ps and ``unit_valid`` by 4.2 ps
+   * - Ring ports (1.8 ns of the 4 ns ring period)
+     - 2.08 ns
+     - unchanged
+   * - Scan ports in functional mode (a fifth of the period)
+     - 187.4 ps outside
+     - 166.6 ps outside, which leaves 588 ps on an output at SS with the derates
+   * - Crossings between the core and ring clocks
+     - one core period, 937 ps; 450 ps into the first stage of the handshake synchronizers
+     - one core period, 833 ps; 450 ps into the first stage, as the ring crossing's gap argument needs
+   * - SLVT cells
+     - at most 25% of the cells
+     - at most 25%, about 15,000 of some 61,000 cells. Synthesis for 833 ps takes 15.6% of its 47,027 cells at its default effort and 8.6% of 46,470 at high effort. Placement repair raises the share and the repair after the tree gives spare slack back as LVT cells (release 1.1 went from 19.0% to 2.0% there), so the share is judged after global-route repair and in the final layout
+   * - Clock tree
+     - at most 80 ps of skew over flops and SRAM pins and 350 ps of insertion delay at the clock pin
+     - the same bounds; release 1.2 has 49.3 ps and 276.6 ps at SS. The 5% derates on a 250 ps tree cost about 25 ps of every register path less the shared trunk, so the tree is kept no longer than release 1.1's
+   * - Standard-cell power and static drop
+     - 30.4 mW sustained and 0.99 mW idle at TT (release 1.2); 1.90% drop on VDD
+     - about 34 mW sustained and 1.1 mW idle at 1.2 GHz, the same ratio of 3.3% against 15%; the macros' stated power stays, so the drop rises by at most the cells' share of 12.5%, to about 2.2% against 3%
+   * - Hold
+     - 8.7 ps at FF handed over
+     - 8.7 ps at FF kept. Hold does not depend on the period, but it does depend on the cells: a scan link is a bare wire from QN to SI, so a flop swapped to SLVT takes its margin off (review row F-3), and the ECO repairs every endpoint to 11 ps at FF
+
+Setup closure has three means, taken in this order: synthesis for 833 ps, which rebuilds every class's logic with SLVT cells where they pay; the flow's timing repair at every stage, with SLVT and larger cells; and the ECO on the routed database.
+The port budgets of the table hold for ideal clocks, and the figures at SS with the derates are the ones that the layout meets: a register at the mean clock arrival loses about 30 ps on an output to the derate on the reference register's early arrival and its own late one, and about 42 ps on an input, which gets no pessimism credit. Synthesis sees the ideal budgets, because before the tree the port delays count from the ideal clock, so the repair after the tree closes the rest.
+Every port keeps a minimum delay of 0 ps from the mean clock arrival, so hold repair puts delay on an input whose register is clocked after the mean. In release 1.2 most of that delay was more than hold needed: ``cmd_inv_valid`` kept 113 ps of hold slack at FF behind 124 ps of delay cells (review row F-9).
+A class is changed in the RTL only if layout cannot close it, with the report that shows it; the hit latency of seven cycles leaves no stage to add on the tag-to-aligner cycle.
+
+The layout plan of release 1.3:
+
+1. Synthesis of release 1.2's patched RTL for 833 ps from the grade's constraints, LVT with SLVT, at synthesis's default effort; its higher effort is placed once beside it, and the better placement stands.
+2. Release 1.1's outline, core, pin places, macro places, keep-outs, power grid, placement density and scan stitching. The new netlist's utilization of the core is that of its synthesis, about 68%.
+3. Release 1.1's clock tree: root at the middle of the north edge, trunk on M5 and M6, clock gates moved under the root, the SRAM pins on the register tree, 40 ps of skew and 60 ps of slew as the tree builder's bounds.
+4. Repair after the tree and on global routes with the port budgets following the tree, SLVT and larger cells allowed, the HB delay cells for hold only, and 10 ps of hold in hand before routing.
+5. The ECO on the routed database repairs hold at FF to 11 ps and setup at SS to 15 ps on extracted wires, so that sign-off keeps 8.7 ps of hold and about 24 ps of setup without spending SLVT cells that the cap cannot spare.
+6. Each attempt is judged at placement and global route against run R20's classes. A class that repair leaves failing is mended at its cause in the layout: a register's clock arrival, a cell's place or a wire's layer. The RTL changes only where the report shows that layout cannot close a class.
+
 Floorplan
 ---------
 

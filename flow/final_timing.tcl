@@ -22,7 +22,8 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 1
 
 # Scan enable tree
-# scan_en must reach the scan flops through buffers, with no net of the tree driving more than a leaf cluster.
+# scan_en must reach the scan flops through buffers, with no net of the tree driving more than a leaf cluster. Hold
+# repair may put a delay cell at the port, and the walk passes through it.
 set block [ord::get_db_block]
 set queue [list [[$block findBTerm scan_en] getNet]]
 set buffers 0
@@ -34,7 +35,7 @@ while {[llength $queue]} {
     if {![$iterm isInputSignal]} continue
     incr loads
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
     incr buffers
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal]} {

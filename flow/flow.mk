@@ -31,14 +31,16 @@ CELL_LIBS      = $(foreach flavor,L SL,$(foreach group,AO_$(flavor)VT_SS_nldm_21
                    SEQ_$(flavor)VT_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 MACROS         = fakeram_256x128 fakeram_32x46 fakeregfile_64x64
 SYNTH_SOURCES ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-SYNTH_SDC      = constraints/psc_func.sdc
+FUNC_SDC      ?= constraints/psc_func.sdc
+SHIFT_SDC     ?= constraints/psc_shift.sdc
+SYNTH_SDC      = $(FUNC_SDC)
 SYNTH_PARAMETERS ?=
 SYNTH_ENV      = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=psc SYNTH_THREADS=$(FLOW_THREADS) \
                  SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
                  SYNTH_LIBS="$(CELL_LIBS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
                  SYNTH_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
                  SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*" \
-                 SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=/opt/signoff SLVT_LIMIT=25
+                 SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=/opt/signoff SLVT_LIMIT=25 $(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_SOURCES) $(SYNTH_SDC) $(SYNTH_SCRIPT),$(SYNTH_ENV))
@@ -274,10 +276,10 @@ define view_sdc
 	@test -f $@
 endef
 
-$(VIEWS)/psc.sdc: constraints/psc_func.sdc $(ECO_RESULTS)/6_final.spef flow/mode_sdc.tcl
+$(VIEWS)/psc.sdc: $(FUNC_SDC) $(ECO_RESULTS)/6_final.spef flow/mode_sdc.tcl
 	$(call view_sdc,func,$<)
 
-$(VIEWS)/psc_shift.sdc: constraints/psc_shift.sdc $(ECO_RESULTS)/6_final.spef flow/mode_sdc.tcl
+$(VIEWS)/psc_shift.sdc: $(SHIFT_SDC) $(ECO_RESULTS)/6_final.spef flow/mode_sdc.tcl
 	$(call view_sdc,shift,$<)
 
 views: $(VIEW_FILES)

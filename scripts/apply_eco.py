@@ -17,6 +17,10 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the patched copies, below the project's root")
     parser.add_argument("--patch", action="append", default=[], help="patch against the project's root, -p1")
     parser.add_argument("--plusargs", help="file of the bench runs of the patched design, one a line")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of a clock of the patched design, for another speed grade")
+    parser.add_argument("--flow-config", help="layout settings of the patched design")
+    parser.add_argument("--sdc", action="append", default=[], help="constraints of the patched design's layout")
     arguments = parser.parse_args()
     out = arguments.out.rstrip("/")
 
@@ -73,6 +77,21 @@ def main():
             print(f"ECO: FAIL {arguments.plusargs} holds {len(runs)} runs, and the bench takes 1 to 12")
             return 1
         design["bench"]["plusargs"] = runs
+    for setting in arguments.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            print(f"ECO: FAIL --clock {setting} names no clock of design.json with a period")
+            return 1
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if arguments.flow_config:
+        design["flow"]["config"] = arguments.flow_config
+    if arguments.sdc:
+        design["flow"]["sdc"] = arguments.sdc
+    for path in [arguments.flow_config] + arguments.sdc:
+        if path and not os.path.exists(os.path.join(ROOT, path)):
+            print(f"ECO: FAIL {path} does not exist")
+            return 1
     text = json.dumps(design, indent=2) + "\n"
     path = os.path.join(ROOT, out, "design.json")
     if not os.path.exists(path) or open(path).read() != text:

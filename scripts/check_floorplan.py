@@ -40,6 +40,13 @@ class Check:
 def read_settings(path):
     settings = {}
     for line in open(path):
+        # Read an included settings file first, so that this file's own values win
+        include = re.match(r"\s*include\s+\$\(dir \$\(abspath \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), include.group(1))))
+            continue
+        if re.match(r"\s*-?include\s", line):
+            sys.exit(f"check_floorplan: cannot follow '{line.strip()}' in {path}")
         match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:+?]?=\s*(.*?)\s*$", line)
         if match and "$(" not in match.group(2):
             settings[match.group(1)] = match.group(2)

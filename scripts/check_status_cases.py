@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--cases", default="tests/cases/status_fields", help="folder of the fault patches")
     parser.add_argument("--out", default="build/status-tb/cases", help="work folder below the project's root")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--eco-arg", action="append", default=[],
+                        help="further argument of apply_eco.py for the design under test, such as --clock clk=0.833")
     parser.add_argument("names", nargs="*", help="cases to check, all when none are given")
     arguments = parser.parse_args()
     out = os.path.join(ROOT, arguments.out)
@@ -96,9 +98,9 @@ def main():
     base_name = os.path.relpath(os.path.join(out, "base"), ROOT)
     command = [sys.executable, os.path.join(ROOT, "scripts", "apply_eco.py"), "--out", base_name,
                "--patch", "eco/status_rtl.patch", "--patch", "eco/status_tb.patch",
-               "--plusargs", "eco/status_plusargs.txt"]
+               "--plusargs", "eco/status_plusargs.txt"] + arguments.eco_arg
     if subprocess.call(command, cwd=ROOT, stdout=subprocess.DEVNULL) != 0:
-        print("Cases: the release 1.2 patches do not apply")
+        print("Cases: the patches of the design under test do not apply")
         return 1
     base = os.path.join(ROOT, base_name)
     design = json.load(open(os.path.join(base, "design.json")))

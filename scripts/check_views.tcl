@@ -36,17 +36,23 @@ proc input_figure {port clock edge side} {
 }
 
 # Clock-to-output of an output, from the launching edge
-# A late path is captured one period after its launch and an early one at the same edge.
+# A late path is captured one period after its launch and an early one at the same edge. The latest and the
+# earliest arrival over every launching register are taken, as the model's arc holds them, because the path of
+# worst slack need not be the latest once the pessimism of a shared clock branch is removed.
 proc output_figure {port clock edge side} {
   set figure ""
   set period [get_property [get_clocks $clock] period]
-  foreach end [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side -path_group $clock] {
+  foreach end [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side -path_group $clock \
+                 -group_path_count 200 -endpoint_path_count 200 -unique_paths_to_endpoint] {
     if {![$end is_output_delay]} continue
     set launch [sta::time_sta_ui [$end target_clk_time]]
     if {$side eq "max"} {
       set launch [expr {$launch - $period}]
     }
-    set figure [expr {[get_property $end arrival] - $launch}]
+    set arrival [expr {[get_property $end arrival] - $launch}]
+    if {$figure eq "" || ($side eq "max" && $arrival > $figure) || ($side eq "min" && $arrival < $figure)} {
+      set figure $arrival
+    }
   }
   return $figure
 }

@@ -64,6 +64,12 @@ step compact-early make compact-signoff-early
 # Release 1.2: both patches apply to copies, and the patched RTL synthesizes
 step status-synth make status-synth
 
+# Release 1.3: synthesis for 833 ps and layout through placement, with the flow's own checks
+step fast-place make fast-place
+step fast-floorplan make fast-check-floorplan
+step fast-equivalence make fast-equiv
+step fast-early make fast-signoff-early
+
 wait $function_job
 count function
 wait $status_function_job

@@ -3,6 +3,15 @@ include = ["signoff/psc.limits.toml", "signoff/psc_shared.toml"]
 name = "psc-compact"
 design = "design.json"
 
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/psc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psc_shift.sdc"]
+
 [files]
 synth = "build/compact/results/asap7/psc/base/1_synth.v"
 def = "build/compact/results/asap7/psc/eco/6_final.def"

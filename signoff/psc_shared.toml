@@ -13,14 +13,6 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/psc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/psc_shift.sdc"]
-
 # scan chains are stitched by the layout scripts
 [[inserted]]
 hold = { scan_en = 0 }
