@@ -4,7 +4,7 @@ Integration notes
 These notes are for you when you place ``psc`` in a graphics engine as a hard block.
 They cover what the engine top must provide and what it receives.
 The ports and their behaviour are specified in the interface document, and every figure below names the run that measured it (see the runs table).
-They describe release 1.0 (commit 6c396d7), and the last section gives what differs in release 1.1, the same block in a compact outline.
+They describe release 1.0 (commit 6c396d7), and the last sections give what differs in release 1.1, the same block in a compact outline, in release 1.2, which adds two status registers, and in release 1.3, the 1.2 GHz grade.
 Later commits changed the testbench, the protocol models, the flow scripts and the documents but no view of release 1.0, and runs R12 and R16 rebuilt its layout with the same figures.
 
 Views
@@ -287,3 +287,58 @@ The figures below are those of run R17, which run R19 repeated.
 The clock tree's cells and wires are release 1.1's, and the insertion delays differ by at most 0.2 ps because the wires beside the new ones were extracted again.
 The new paths keep a setup slack of 252.3 ps at SS and a hold slack of 45.5 ps at FF (``make status-report-eco``), so the block's worst paths are release 1.1's.
 A top that swaps release 1.1 for release 1.2 takes the new timing models and netlist, and needs no other change. Firmware that reads 0x04 or 0x05 on release 1.0 or 1.1 gets zero.
+
+Release 1.3: 1.2 GHz grade
+--------------------------
+
+Release 1.3 is release 1.2's function, registers included, for the engine's faster grade, whose front end runs ``clk`` at 833 ps (1.2 GHz).
+It was synthesized and laid out anew in release 1.1's outline, so the die, the core, every pin's place on its edge and the supply straps are those of releases 1.1 and 1.2, and sign-off checks the ports, pin order and outline against release 1.2's final DEF.
+Inside, every cell, the scan chains and the clock tree are new.
+``make fast-views`` builds its views into ``build/fast/views``, and the small ones are committed in ``handoff/psc-fast``.
+The figures below are those of run R22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``clk`` period
+     - 937 ps
+     - 833 ps
+   * - Die, core, pins, supply
+     - as in release 1.1
+     - the same
+   * - Outside port delays in the budgets
+     - as in the Timing section
+     - the same values in ps, so the block's share of each core-clock port path is 104 ps shorter
+   * - ``clk`` insertion, SS flops and SRAM pins min / max / mean
+     - 233.4 / 268.8 / 250.3 ps
+     - 191.3 / 234.9 / 212.8 ps
+   * - ``clk`` insertion, TT min / max / mean
+     - 169.5 / 204.7 / 186.6 ps
+     - 142.1 / 180.2 / 161.3 ps
+   * - ``clk`` insertion, FF min / max / mean
+     - 133.7 / 170.1 / 151.2 ps
+     - 115.3 / 152.0 / 133.3 ps
+   * - ``ring_clk`` insertion, SS / TT / FF mean
+     - 95.9 / 72.9 / 60.1 ps
+     - 81.2 / 62.2 / 51.6 ps
+   * - Setup at SS, hold at FF (sign-off)
+     - +55.1 ps, +12.3 ps
+     - +29.4 ps, +12.5 ps
+   * - Standard-cell power at TT, sustained and idle
+     - 30.353 and 0.987 mW at 1.067 GHz
+     - 35.105 and 1.219 mW at 1.2 GHz
+   * - Static drop, worst rail
+     - 1.90%
+     - 2.11%
+   * - Scan chains
+     - eight chains, stitched by location
+     - eight chains of the same lengths over the new placement, so test patterns differ
+
+Balance the block's ``clk`` pin with the new mean insertion delays, which are about 38 ps shorter at SS than release 1.2's, because the port budgets count from them.
+The timing models are new, with the same pins and the same arcs: take ``handoff/psc-fast`` in place of ``handoff/psc-status`` and the netlist, parasitics and GDS from ``make fast-views``.
+The interface is release 1.2's: seven cycles of hit latency into an idle block, 11 cycles a bind at six lanes, and the same registers at the same addresses.
+The hold margin inside the block is 12.5 ps at FF, so the advice of the Timing section on a top's flat timing holds as for release 1.0.

@@ -474,6 +474,10 @@ The layout plan of release 1.3:
 5. The ECO on the routed database repairs hold at FF to 11 ps and setup at SS to 15 ps on extracted wires, so that sign-off keeps 8.7 ps of hold and about 24 ps of setup without spending SLVT cells that the cap cannot spare.
 6. Each attempt is judged at placement and global route against run R20's classes. A class that repair leaves failing is mended at its cause in the layout: a register's clock arrival, a cell's place or a wire's layer. The RTL changes only where the report shows that layout cannot close a class.
 
+Synthesis at its default effort and at high effort both closed every class in layout, the image store's included, so the RTL is release 1.2's (run R21).
+The default effort's layout needed 24.3% SLVT cells, against 19.8% from high effort, whose smaller netlist also gave a shorter clock tree, so high effort stands.
+Sign-off reads +29.4 ps of setup at SS and +12.5 ps of hold at FF, with a clock latency of 212.8 ps on average at SS, 37.5 ps under release 1.2's (run R22).
+
 Floorplan
 ---------
 

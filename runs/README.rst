@@ -233,3 +233,36 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 7,879, 8,076 and 8,081
      - 57,891, 61,429 and 61,473
      - ``r19_release_signoff.rst``
+   * - R20
+     - a618d3a
+     - release 1.2's routed layout timed at 833 ps by endpoint class, no change to the layout
+     - -59.0
+     - -61,462
+     - +12.4
+     - 
+     - 
+     - 8,081
+     - 61,473
+     - ``r20_grade_timing.rst``
+   * - R21
+     - d7b82c0
+     - release 1.3, synthesis and layout for 833 ps, attempts A (default effort) and B (high effort) to the ECO
+     - +27.1 and +24.7 (flow)
+     - 0
+     - +11.8 and +13.2 (flow)
+     - 1,292 (B)
+     - 0
+     - 8,279 and 8,252
+     - 63,882 and 63,435
+     - ``r21_fast_layout.rst``
+   * - R22
+     - d7b82c0
+     - release 1.3, whole sign-off and own checks, then ``--record``
+     - +29.4
+     - 0
+     - +12.5
+     - 1,292
+     - 0
+     - 8,252
+     - 63,435
+     - ``r22_fast_signoff.rst``

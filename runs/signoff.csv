@@ -39,6 +39,26 @@ psc-compact,setup_slack_ns,0.055061
 psc-compact,synth_cells,46466
 psc-compact,timed_endpoints,33522
 psc-compact,wire_length_um,631416
+psc-fast,bench_bind_cycles,11
+psc-fast,bench_cycles,15956
+psc-fast,bench_idle_end_ns,12627.4
+psc-fast,bench_idle_start_ns,10544.9
+psc-fast,bench_lanes,6
+psc-fast,bench_sustained_end_ns,10544.9
+psc-fast,bench_sustained_start_ns,3194.6
+psc-fast,cell_area_um2,8251.52
+psc-fast,core_area_um2,28689.3
+psc-fast,die_area_um2,30985.6
+psc-fast,excepted_endpoints,767
+psc-fast,exceptions,20
+psc-fast,hold_slack_ns,0.012535
+psc-fast,max_delays_ns,1.283
+psc-fast,period_ns,0.833
+psc-fast,power_mw,115.398
+psc-fast,setup_slack_ns,0.029435
+psc-fast,synth_cells,46448
+psc-fast,timed_endpoints,33574
+psc-fast,wire_length_um,658941
 psc-status,bench_bind_cycles,11
 psc-status,bench_cycles,15846
 psc-status,bench_idle_end_ns,14186.2
