@@ -295,7 +295,7 @@ Release 1.3 is release 1.2's function, registers included, for the engine's fast
 It was synthesized and laid out anew in release 1.1's outline, so the die, the core, every pin's place on its edge and the supply straps are those of releases 1.1 and 1.2, and sign-off checks the ports, pin order and outline against release 1.2's final DEF.
 Inside, every cell, the scan chains and the clock tree are new.
 ``make fast-views`` builds its views into ``build/fast/views``, and the small ones are committed in ``handoff/psc-fast``.
-The figures below are those of run R22.
+The figures below are those of run R22, which run R23 repeated on commit 411cc5b.
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,7 @@ No ready depends on its valid in the same cycle.
    * - ``clk``
      - in
      - 1
-     - Core clock, 937 ps
+     - Core clock, 937 ps (833 ps in release 1.3)
    * - ``rst_n``
      - in
      - 1

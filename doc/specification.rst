@@ -455,7 +455,7 @@ No class misses by more than 60 ps, 7% of the period, and every failing path is 
      - the same bounds; release 1.2 has 49.3 ps and 276.6 ps at SS. The 5% derates on a 250 ps tree cost about 25 ps of every register path less the shared trunk, so the tree is kept no longer than release 1.1's
    * - Standard-cell power and static drop
      - 30.4 mW sustained and 0.99 mW idle at TT (release 1.2); 1.90% drop on VDD
-     - about 34 mW sustained and 1.1 mW idle at 1.2 GHz, the same ratio of 3.3% against 15%; the macros' stated power stays, so the drop rises by at most the cells' share of 12.5%, to about 2.2% against 3%
+     - about 34 mW sustained and 1.1 mW idle at 1.2 GHz, the same ratio of 3.3% against 15%; the macros' stated power stays, so the drop rises by about the cells' share of 12.5%, plus the leakage of the added SLVT and larger cells, to about 2.2% against 3%. Run R22 read 35.1 mW, 1.22 mW (3.47%) and 2.11%
    * - Hold
      - 8.7 ps at FF handed over
      - 8.7 ps at FF kept. Hold does not depend on the period, but it does depend on the cells: a scan link is a bare wire from QN to SI, so a flop swapped to SLVT takes its margin off (review row F-3), and the ECO repairs every endpoint to 11 ps at FF

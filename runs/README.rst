@@ -266,3 +266,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 8,252
      - 63,435
      - ``r22_fast_signoff.rst``
+   * - R23
+     - 411cc5b
+     - all four releases from a clean checkout, ``--release``, then ``--record``
+     - +49.9, +55.1, +55.1 and +29.4
+     - 0
+     - +8.7, +12.3, +12.3 and +12.5
+     - 221, 432, incremental and 1,292
+     - 0
+     - 7,879, 8,076, 8,081 and 8,252
+     - 57,891, 61,429, 61,473 and 63,435
+     - ``r23_release_signoff.rst``

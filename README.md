@@ -10,16 +10,16 @@ The pictures are the routed layouts of release 1.0 (run R09, left) and release 1
 Release 1.2 is release 1.1's layout with two status registers added by an ECO, whose cells and wires `doc/psc_status_eco.png` marks (run R17).
 Release 1.3 is release 1.2's function laid out anew for 1.2 GHz in the same outline, shown in `doc/psc_fast_layout.png` (run R22).
 
-**Status: releases 1.0 to 1.2 signed off; release 1.3 passes its sign-off checks in run R22 and awaits its release run.** Release 1.0 is commit 6c396d7 (run R09), in a 277.668 x 140.130 um outline.
+**Status: four releases, all signed off.** Release 1.0 is commit 6c396d7 (run R09), in a 277.668 x 140.130 um outline.
 Release 1.1 is the same netlist in a 248.940 x 124.470 um outline, 80% of the area, and is commit 2390a73 (run R16).
 Release 1.2 is release 1.1 with the read-only registers STATUS and CREDIT_WAIT, built as an ECO on release 1.1's routed layout, and is commit 73269b4 (run R19).
-Release 1.3 is release 1.2's function synthesized and laid out anew for a 1.2 GHz core clock in release 1.1's outline and pins; its figures are those of run R22 on commit d7b82c0.
-Run R19 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 73269b4, which built all three layouts and gave `SIGNOFF PASS` for `psc` and `psc-compact`, with every own check passing on all three. Its sign-off of `psc-status` was killed for want of memory, because record runs had been started beside it, and `signoff run signoff/psc_status.toml --release` run alone on the same build gave `SIGNOFF PASS psc-status`. `--record` runs of each configuration on that build then left runs/signoff.csv unchanged (runs/r19_release_signoff.rst).
+Release 1.3 is release 1.2's function synthesized and laid out anew for a 1.2 GHz core clock in release 1.1's outline and pins, and is commit 411cc5b (run R23); its figures were first measured by run R22 on commit d7b82c0.
+Run R23 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 411cc5b with nothing beside it, built all four layouts and gave `SIGNOFF PASS` for `psc`, `psc-compact`, `psc-status` and `psc-fast`, with every own check passing on all four (20, 20, 22 and 22). `--record` runs of each configuration on that build then left runs/signoff.csv unchanged (runs/r23_release_signoff.rst).
 
 ## Targets and results
 
 Each figure names the run and commit that measured it.
-Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12, R16, R18 and R19 repeated exactly, release 1.1's those of run R16 (commit 2390a73), which R18 and R19 repeated, release 1.2's those of run R19 (commit 73269b4), and release 1.3's those of run R22 (commit d7b82c0).
+Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12, R16, R18 and R19 repeated exactly, release 1.1's those of run R16 (commit 2390a73), which R18 and R19 repeated, release 1.2's those of run R19 (commit 73269b4), which R23 repeated, and release 1.3's those of run R22 (commit d7b82c0), which R23 repeated on commit 411cc5b.
 
 | Target | Specification | Release 1.0 | Run, commit | Release 1.1 | Run, commit | Release 1.2 | Run, commit | Release 1.3 | Run, commit |
 |---|---|---|---|---|---|---|---|---|---|
@@ -96,7 +96,8 @@ Run R19 signed it off on a clean checkout of commit 73269b4 in the same run as r
 
 ## Release 1.3
 
-Release 1.3 is release 1.2's function at a core clock of 833 ps (1.2 GHz), the engine's faster grade, in release 1.1's outline, pins and grid, so that it takes release 1.2's place in the engine.
+Release 1.3 is commit 411cc5b: release 1.2's function at a core clock of 833 ps (1.2 GHz), the engine's faster grade, in release 1.1's outline, pins and grid, so that it takes release 1.2's place in the engine.
+Run R23 signed it off on a clean checkout of that commit in the same run as releases 1.0 to 1.2, and the commit after it adds only that run's records and documents.
 It is a new implementation from synthesis and a level of its own: releases 1.0 to 1.2 build and sign off as before.
 The status patches are applied to copies in `build/fast`, synthesized for 833 ps from `constraints/psc_fast_func.sdc` and laid out with the settings of `flow/fast/config.mk`, and `make fast-TARGET` runs any target on it.
 Its sign-off configuration `signoff/psc_fast.toml` (`psc-fast`) includes the grade's locked limits, freezes ports, pin order and outline against release 1.2's final DEF, and sets the goal of 8.7 ps of hold at FF.
@@ -123,7 +124,6 @@ These weaknesses are listed and do not fail:
 - Release 1.1's scan chains keep release 1.0's lengths and inverted ends, but their flops follow the compact placement, so test patterns differ between the releases.
 - The pipeline liveness run proves the property only for a prefetch that comes with the first bind and an invalidate that comes with the third bind at the latest (models document, Liveness run).
 - Sign-off reads the compact core as 235.6 um wide, from its rows, because no row reaches the east image store column at the core edge; the floorplan check takes the 246.132 um core of the settings.
-- No single `make signoff` has yet given all three verdicts in one run: in run R19 the sign-off of `psc-status` was killed for want of memory by record runs started beside it, and its `--release` verdict comes from a run of its own on R19's build (run R18 had given all three, with one own check of release 1.2 failing).
 - Release 1.2's setup at TT is 0.6 ps below release 1.1's, on a path of release 1.1 whose neighbouring wires were extracted again (run R17).
 - The status test cannot tell a CREDIT_WAIT bit that changes one edge late, nor a miss entry freed early after its last beat, because the interface document ties neither to an exact edge at the ports.
 - The CREDIT_WAIT bits come from the next state of the drain's held flags, which is zero during a core reset. A read then is discarded anyway, so no read can show the difference.
