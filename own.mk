@@ -198,14 +198,27 @@ define own_activity
 	@grep -E '^(FIGURE|BENCH)' $(2)/workload.log
 endef
 
+OWN_DUMP_SCOPE = psc_power_tb/bench/dut
+
 # $(1) database, $(2) parasitics, $(3) folder
 own_power_check = OWN_DB=$(1) OWN_SPEF=$(2) OWN_LIBS="$(call own_libs,TT)" OWN_VCD=$(3)/workload.vcd \
-  OWN_VCD_SCOPE=psc_power_tb/bench/dut OWN_SIM_LOG=$(3)/workload.log OWN_DUMP_FROM_NS=$(OWN_DUMP_FROM_NS) OWN_WORK=$(3) \
+  OWN_VCD_SCOPE=$(OWN_DUMP_SCOPE) OWN_SIM_LOG=$(3)/workload.log OWN_DUMP_FROM_NS=$(OWN_DUMP_FROM_NS) OWN_WORK=$(3) \
   OWN_IDLE_LIMIT_PCT=$(OWN_IDLE_PCT) $(OWN_PNR) scripts/check_idle_power.tcl
+
+# Activity of each measured window as SAIF, written from the dump before it is removed
+# Give OWN_SAIF_DIR to keep it. The simulator's own SAIF runs from a start time to the end of the run, so it cannot
+# hold a window that ends before the run does.
+OWN_SAIF_DIR ?=
+OWN_SAIF_WINDOWS = sustained idle
+
+# $(1) folder
+own_saif = python3 scripts/write_saif.py --vcd $(1)/workload.vcd --scope $(OWN_DUMP_SCOPE) --netlist $(1)/psc.v \
+  --log $(1)/workload.log $(foreach window,$(OWN_SAIF_WINDOWS),--window $(window)=$(OWN_SAIF_DIR)/psc_$(window).saif)
 
 own-idle-power:
 	$(call own_activity,$(OWN_DB),$(OWN)/idle_power)
 	$(call own_power_check,$(OWN_DB),$(OWN_SPEF),$(OWN)/idle_power)
+	$(if $(OWN_SAIF_DIR),$(call own_saif,$(OWN)/idle_power))
 	rm -f $(OWN)/idle_power/workload.vcd
 
 own-idle-power-bad:

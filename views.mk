@@ -58,24 +58,46 @@ insertion: $(VIEWS_DB) $(VIEWS_SDC) $(VIEWS_SPEF)
 	  || { echo "insertion: FAIL $(INSERTION_REPORT) holds no line for every clock, corner and class"; exit 1; }
 	@echo "insertion: report in $(INSERTION_REPORT)"
 
-# Idle and sustained power of the final layout
-POWER_REPORT = $(VIEWS_OWN)/power.txt
+# Idle and sustained power of the final layout, with the activity of both windows
+# One workload run gives the power report and one SAIF file a window, so that the top can read the same activity
+# that the report measures. Its log is renamed only on success, to avoid a stale run that passes on the next call.
+POWER_REPORT   = $(VIEWS_OWN)/power.txt
+POWER_LOG      = $(VIEWS_OWN)/power.log
+VIEWS_ACTIVITY = $(foreach window,$(OWN_SAIF_WINDOWS),$(VIEWS)/psc_$(window).saif)
+VIEWS_SAIF_TOLERANCE_PCT = 0.5
+POWER_INPUTS   = tests/psc_power_tb.sv tb/psc_tb.sv tb/psc_ref.sv scripts/check_netlist.tcl scripts/check_gate_cells.py \
+                 scripts/check_idle_power.tcl scripts/write_saif.py scripts/check_saif_power.tcl
 
-power: $(VIEWS_DB) $(VIEWS_SPEF)
-	@mkdir -p $(VIEWS_OWN)
-	@status=0; $(MAKE) --no-print-directory own-idle-power OWN_DB=$(VIEWS_DB) OWN_SPEF=$(VIEWS_SPEF) \
-	  > $(VIEWS_OWN)/power.log 2>&1 || status=1; \
-	grep -E '^(FIGURE|BENCH|idle power:)' $(VIEWS_OWN)/power.log; \
-	python3 scripts/report_power.py --log $(VIEWS_OWN)/power.log --out $(POWER_REPORT) || status=1; \
-	exit $$status
+# $(1) log
+power_report = grep -E '^(FIGURE|BENCH|idle power:|saif)' $(1); python3 scripts/report_power.py --log $(1) --out $(POWER_REPORT)
+
+$(POWER_LOG) $(VIEWS_ACTIVITY) &: $(VIEWS_DB) $(VIEWS_SPEF) $(POWER_INPUTS)
+	@mkdir -p $(VIEWS_OWN)/saif $(VIEWS)
+	@rm -f $(POWER_LOG) $(VIEWS_ACTIVITY)
+	@$(MAKE) --no-print-directory own-idle-power OWN_DB=$(VIEWS_DB) OWN_SPEF=$(VIEWS_SPEF) OWN_SAIF_DIR=$(VIEWS) \
+	  > $(POWER_LOG).run 2>&1 || { $(call power_report,$(POWER_LOG).run); rm -f $(VIEWS_ACTIVITY); exit 1; }
+	@SAIF_DB=$(VIEWS_DB) SAIF_SPEF=$(VIEWS_SPEF) SAIF_SDC=$(OWN_SDC) SAIF_LIBS="$(call own_libs,TT)" \
+	  SAIF_SCOPE=$(OWN_DUMP_SCOPE) SAIF_WINDOWS="$(join $(addsuffix =,$(OWN_SAIF_WINDOWS)),$(VIEWS_ACTIVITY))" \
+	  SAIF_DUMP_WORK=$(OWN)/idle_power SAIF_WORK=$(VIEWS_OWN)/saif SAIF_TOLERANCE_PCT=$(VIEWS_SAIF_TOLERANCE_PCT) \
+	  $(OWN_PNR) scripts/check_saif_power.tcl >> $(POWER_LOG).run 2>&1 \
+	  || { $(call power_report,$(POWER_LOG).run); rm -f $(VIEWS_ACTIVITY); exit 1; }
+	@mv $(POWER_LOG).run $(POWER_LOG)
+	@grep -E '^saif power: (sustained|idle):' $(POWER_LOG)
+
+power: $(POWER_LOG)
+	@$(call power_report,$(POWER_LOG))
+
+views: $(VIEWS_ACTIVITY)
+
+VIEW_FILES += $(VIEWS_ACTIVITY)
 
 # Run the view checks and the insertion report with the own checks of a whole sign-off
 OWN_CHECKS += views-check views-check-bad insertion
 
 # Committed copies of the hand-off views
 # The timing views, the constraints by mode, the LEF and the insertion and power reports are committed in HANDOFF,
-# and sign-off's rebuilt check compares them with a new build. GDS, netlist and parasitics are too large to commit
-# and are rebuilt by make views. make views insertion power handoff renews the copies.
+# and sign-off's rebuilt check compares them with a new build. GDS, netlist, parasitics and the SAIF files are too
+# large to commit and are rebuilt by make views. make views insertion power handoff renews the copies.
 HANDOFF       ?= handoff/psc
 HANDOFF_FILES  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psc_$(corner).lib) $(VIEWS)/psc.lef $(VIEWS)/psc.sdc \
                  $(VIEWS)/psc_shift.sdc $(INSERTION_REPORT) $(POWER_REPORT)
