@@ -7,6 +7,7 @@ include flow/flow.mk
 include verify.mk
 include own.mk
 include views.mk
+include spare.mk
 
 # Release 1.1, the compact outline
 # Each target of release 1.0 runs on the compact layout as compact-TARGET, with its own build folders.
@@ -122,3 +123,74 @@ fast-reference:
 	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(FAST_SETTINGS),-u $(setting)) \
 	  $(MAKE) --no-print-directory status-eco FLOW_THREADS=$(FLOW_THREADS)
 endif
+
+# Release 1.4, spare cells
+# Release 1.3's routed layout with clusters of spare gates and flops in its free sites, for later metal-only fixes.
+# The function, constraints and bench are release 1.3's, patched into build/spare. The spares are added by a stage
+# on release 1.3's final database, which is built first. Each target runs on release 1.4 as spare-TARGET.
+SPARE_DIR     = build/spare
+SPARE_APPLY   = python3 scripts/apply_eco.py --out $(SPARE_DIR) $(foreach patch,$(FAST_PATCHES),--patch $(patch)) \
+                --plusargs eco/status_plusargs.txt $(FAST_CLOCK) --flow-config flow/spare/config.mk \
+                --sdc constraints/psc_fast_func.sdc
+SPARE = SPARE_RELEASE=1 FLOW_BUILD=$(SPARE_DIR) LAYOUT_CONFIG=flow/spare/config.mk \
+        LAYOUT_FILES="flow/compact/pins.tcl flow/compact/pins.txt flow/spare/plan.txt scripts/plan_spares.py" \
+        SYNTH_SOURCES="$(addprefix $(FAST_DIR)/,$(SYNTH_SOURCES))" \
+        FUNC_SDC=constraints/psc_fast_func.sdc SHIFT_SDC=constraints/psc_fast_shift.sdc CORE_PERIOD_PS=833 \
+        ECO_SOURCE=build/fast/results/asap7/psc/eco ECO_SCRIPT=flow/spare_eco.tcl \
+        BENCH_DESIGN=$(SPARE_DIR)/design.json BENCH_BUILD=$(SPARE_DIR)/sim OWN_RTL=$(SPARE_DIR)/rtl \
+        OWN=build/own-spare VIEWS_OWN=build/views-spare SIGNOFF_CONFIG=signoff/psc_spare.toml SIGNOFF_OUT=build/signoff-spare \
+        OWN_UTILIZATION_PCT=$(FAST_UTILIZATION_PCT) HANDOFF=handoff/psc-spare FLOORPLAN_CONFIG=flow/fast/config.mk \
+        OWN_SYNTH=build/fast/synth/psc.v OWN_CHAINS=build/fast/reports/asap7/psc/base/scan_chains.txt \
+        OWN_PLACED=build/fast/results/asap7/psc/base/3_place.odb OWN_DEF=build/fast/psc_placed.def \
+        STATUS_CASE_ARGS="--eco-arg=$(FAST_CLOCK)" LAYOUT_TARGETS="gds views picture insertion power list-spares"
+
+spare-patch:
+	$(SPARE_APPLY)
+
+spare-%: spare-patch
+	$(MAKE) --no-print-directory $* $(SPARE)
+
+ifeq ($(SPARE_RELEASE),1)
+OWN_CHECKS += own-status-cases own-status-cases-bad own-spares own-spares-bad
+endif
+
+# Release 1.3's final database under the spares, with its placed DEF and scan chains for the own checks
+ifeq ($(SPARE_RELEASE),1)
+SPARE_SETTINGS = SPARE_RELEASE FLOW_BUILD LAYOUT_CONFIG LAYOUT_FILES SYNTH_SOURCES FUNC_SDC SHIFT_SDC CORE_PERIOD_PS \
+                 ECO_SOURCE ECO_SCRIPT BENCH_DESIGN BENCH_BUILD OWN_RTL OWN VIEWS_OWN SIGNOFF_CONFIG SIGNOFF_OUT \
+                 OWN_UTILIZATION_PCT HANDOFF FLOORPLAN_CONFIG OWN_SYNTH OWN_CHAINS OWN_PLACED OWN_DEF STATUS_CASE_ARGS \
+                 LAYOUT_TARGETS
+
+$(ECO_SOURCE)/6_final.odb: FORCE
+	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(SPARE_SETTINGS),-u $(setting)) \
+	  $(MAKE) --no-print-directory fast-place fast-eco FLOW_THREADS=$(FLOW_THREADS)
+
+# Cluster places from release 1.3's logic
+export SPARE_PLAN    = $(abspath flow/spare/plan.txt)
+export SPARE_TARGETS = $(abspath $(SPARE_DIR)/spare_targets.txt)
+
+$(SPARE_TARGETS): $(ECO_SOURCE)/6_final.odb flow/spare/plan.txt scripts/plan_spares.py
+	python3 scripts/plan_spares.py --def $(ECO_SOURCE)/6_final.def --plan flow/spare/plan.txt --out $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(SPARE_TARGETS)
+
+HANDOFF_FILES += $(SPARE_LIST)
+SPARE_DEF      = $(ECO_RESULTS)/6_final.def
+endif
+
+# List of the spare cells by cluster, unit and place, handed off with the views
+SPARE_LIST = $(VIEWS_OWN)/spare_cells.txt
+
+list-spares: $(ECO_RESULTS)/6_final.odb scripts/list_spares.py
+	@mkdir -p $(VIEWS_OWN)
+	python3 scripts/list_spares.py --def $(ECO_RESULTS)/6_final.def --targets $(SPARE_TARGETS) --out $(SPARE_LIST)
+
+# Release 1.3's layout with the spare clusters marked
+SPARE_PICTURE = $(SPARE_DIR)/psc_spare_clusters.png
+
+spare-cluster-picture: spare-patch
+	$(MAKE) --no-print-directory $(SPARE) eco
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(SPARE_DIR)/results/asap7/psc/eco/6_final.def PICTURE_PNG=$(abspath $(SPARE_PICTURE)) \
+	  PICTURE_WIDTH=1200 PICTURE_VIEW=picture_spare_view.tcl QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(SPARE_DIR)/cluster_picture.log 2>&1 || { tail -20 $(SPARE_DIR)/cluster_picture.log; exit 1; }
+	@test -f $(SPARE_PICTURE)

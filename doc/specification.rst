@@ -665,3 +665,182 @@ Hold is not at risk on the new paths. The field paths run through at least two c
 The ECO removes the fill, adds and places the new cells, repairs the new nets' slew and timing with release 1.1's cells and nets kept as they are, routes the new and changed nets incrementally, and fills again.
 Only the new nets and the nets that gain a tap are routed again.
 Sign-off of ``psc-status`` holds the ports, pin order, outline, placement and clock tree to release 1.1's final DEF and sets goals of at most 31,100 um2 of die, no moved cell, 8.7 ps of hold and 49.9 ps of setup.
+
+Spare cells
+-----------
+
+Release 1.4 is release 1.3 with clusters of spare gates and flops in its free sites, so that a fix after the 1.2 GHz grade goes to masks can be made in the metal and via layers alone.
+The function, the constraints and the limits are release 1.3's, no cell or connection of release 1.3 changes, and sign-off of ``psc-spare`` holds the ports, pin order, outline, placement and clock tree to release 1.3's final DEF.
+The spare cells carry the prefix ``spare_`` and are in no RTL file. ``flow/spare/plan.txt`` gives their kinds, the cluster count and the reach bound, and ``handoff/psc-spare/spare_cells.txt`` lists every spare cell by cluster, unit and place.
+
+Kinds
+~~~~~
+
+A small fix needs a register bit with its write enable and read-back select, a gating term on a valid, an inversion or a counter bit.
+Each cluster holds the cells below, all of kinds that synthesis uses in release 1.3, so that a fix is built from cells whose timing and layout the design already has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 8 52
+
+   * - Kind
+     - Cell
+     - Count
+     - Serves
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a register bit or counter bit, the design's own scan flop, with an inverted output only
+   * - ``ao32``
+     - ``AO32x1_ASAP7_75t_L``
+     - 2
+     - a write-enable hold, (enable and data) or (hold and state), as synthesis builds every enabled register
+   * - ``ao222``
+     - ``AO222x2_ASAP7_75t_L``
+     - 1
+     - a read-back select of up to three sources
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - gating terms on a valid or an enable
+   * - ``and2``, ``or2``
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+     - non-inverting terms, and a counter bit's carry
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - a counter bit's sum, or a conditional inversion
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - an inversion, also of a scan flop's inverted output, and a constant high from the tie net
+   * - ``buf``, ``drive``
+     - ``BUFx2_ASAP7_75t_L``, ``BUFx4f_ASAP7_75t_L``
+     - 1 each
+     - a repeater for a fix wire of more than 20 um, and a driver for a select of many loads
+   * - ``delay``, ``hold``
+     - ``HB1xp67_ASAP7_75t_L``, ``HB3xp67_ASAP7_75t_L``
+     - 1 each
+     - hold delay on a new path into a spare or existing flop, about 12 and 31 ps at FF
+   * - ``nand2f``, ``invf``
+     - ``NAND2x1_ASAP7_75t_SL``, ``INVx1_ASAP7_75t_SL``
+     - 1 each
+     - the faster gating term and inversion for the paths with the least slack
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - the low level on every input of the cluster's spares
+
+The threshold voltage of a cell is drawn in the base layers, so no metal-only fix can swap it and the choice is fixed here.
+The gates and flops are LVT, like most of release 1.3's logic, because a spare leaks from the day it is placed and most fixes land on paths with tens of ps to spare.
+One NAND2 and one inverter in each cluster are SLVT, 3 to 9 ps faster at SS than their LVT twins on real nets (review row S-3), for a term on the tightest paths.
+
+A fix can't build from these kinds a clock gate, an SLVT flop, or more than two register or counter bits in one cluster, and a constant high costs one of the inverters (review row S-12).
+A fix that needs a gated clock takes the enable of an existing gate's branch.
+
+Size and count
+~~~~~~~~~~~~~~
+
+A cluster is 20 spare cells and its tie cell, 2.42 um2 in all.
+Release 1.3's standard cells cover 8,251.5 um2 (run R24), so 1% to 2% of that is 83 to 165 um2, or 34 to 68 clusters.
+Release 1.4 has 48 clusters, 1,008 cells and 116.2 um2, which is 1.41% of release 1.3's cell area and is counted in the utilization like any other cell.
+The number is set by reach: with 48 clusters every unit's logic lies within about 23 um of a cluster's place, and 60 clusters leave the lookup at 25.1 um because its logic is strung along the bank channels (review row S-13).
+The free sites are not the limit. After the fill is removed, release 1.3 leaves 259,528 free sites (about 3,780 um2), of which the spares take 3.1%.
+
+Places
+~~~~~~
+
+Clusters sit among the logic of every unit along the data flow.
+``scripts/plan_spares.py`` reads the placed logic cells of each unit from release 1.3's final DEF and seeds one cluster at the cell nearest the median of the request, scoreboard, aligner, miss, expander, configuration and ring node logic, and two at the k-medians of the lookup, the image store and the drain.
+It then adds each further cluster at the logic cell that lies farthest from every cluster place so far, over all ten units and taken in order of place, until there are 48.
+Each cluster is named by the unit with the most cells within 10 um of its place: the image store's intake and write queues take 22 clusters, the drain 6, the lookup and the tag-to-aligner logic 5, the aligner 4, the miss entries and fill 4, the scoreboard 4 (the request unit's seed among them), and the expander, the configuration registers and the ring node one each.
+
+The insertion moves each place to the nearest free span within 20 um that has three times the cluster's area free within 3 um, and puts each spare cell at the free site nearest that point.
+A site is free where no cell, no macro with its 2.16 um halo and no placement blockage covers it.
+The soft blockages over the mouths of the bank channels count as covers, so the routing channels stay as release 1.3 has them.
+The insertion fails if any cell of a cluster lies more than 10 um from the cluster's point, and in release 1.4 none lies more than 4.3 um from it (run R25).
+
+Reach and delay
+~~~~~~~~~~~~~~~
+
+Reach is the farthest distance, centre to centre and Manhattan, from a standard cell of a unit to the nearest spare cell of each kind.
+The bound is 30 um for every unit and kind, and release 1.4 reaches every unit within 26.9 um (run R25).
+Most cells lie much nearer. On the first insertion the review measured the 95th percentile of each unit at 17 to 20 um.
+
+A fix that puts one spare gate into an existing net at a distance r from the cluster lengthens that path by about 26 ps for the gate and 2.4 to 3.3 ps for each micrometre of r at SS with the 5% derate, because the old driver takes the wire out and the spare drives it back, and because both edges and the slower slew count (review row S-3).
+An AND-type term built from a NAND2 needs the inverter as well, about 4 ps more.
+The classes of release 1.3's routed layout at SS (run R24) give the slack that a fix can spend, and the distance within which one spare gate fits on the worst path of each class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Class
+     - Worst slack
+     - One spare gate fits within
+   * - Tag to aligner, from a register
+     - 80.4 ps
+     - about 19 um
+   * - Tag macro to aligner
+     - 81.4 ps
+     - about 19 um
+   * - Lookup
+     - 56.2 ps
+     - about 10 um
+   * - Image store queues
+     - 30.7 ps
+     - about 2 um
+   * - Image store into its macros, and the intake's read select
+     - 24.7 ps
+     - nowhere, a fix must replace a level of logic
+   * - Drain
+     - 41.6 ps
+     - about 5 um
+   * - Miss entries
+     - 72.7 ps
+     - about 16 um
+   * - Expander
+     - 75.9 ps
+     - about 17 um
+   * - Scoreboard
+     - 90.4 ps
+     - about 22 um
+   * - Configuration registers
+     - 104.4 ps
+     - about 27 um
+   * - Ring node on ``ring_clk``
+     - more than 1,800 ps
+     - at the bound
+
+The worst slack is that of the worst path of the class, and most paths of every class keep far more.
+On release 1.4's first insertion the review found, for example, 39.1 ps left on ``pair_data_q[95]`` with a NAND2 at 8.8 um, 37.7 ps on ``intake_full[0]`` at 10.7 um and 1,788 ps on the ring node's ``out_valid_q`` at 7.8 um.
+A fix on the intake's read select (``intake_read``, which carries the worst path) or on the write select into the image store macros can't add a gate level, because even a gate beside it costs 26 ps. Such a fix must disconnect a cell of the old logic and use a spare that does its job and the fix together.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a cluster's spares, the flops' D, SI, SE and CLK included, is on the cluster's tie net ``spare_cNN_low`` from its ``TIELOx1``, and every spare output is left open.
+The spare flops are therefore not clocked, are in no scan chain and put no load on the clock tree, so release 1.3's tree and chains stand unchanged.
+The tie nets are 14 um long on average and 19 um at most, on M1 to M4 (one touches M5).
+
+A fix that uses a spare flop moves its CLK to a leaf net of its own clock and gate, chosen for its latency against the flops that feed and take the new bit, and not merely for its distance, because the nearest leaf is often behind a unit's clock gate (review row S-5).
+The leaf net then carries one more sink of 0.46 fF, and the new flop's hold is that of its data path.
+On the first insertion the review connected one flop of each cluster to its nearest flop and leaf, and found the worst hold at FF at -22.6 ps (review row S-4). The cluster's two delay cells together add about 43 ps at FF by the library tables, enough for that case with the 8.7 ps margin.
+Full scan stays: the fix flop takes SE from the nearest ``scan_en`` buffer net and goes into the nearest chain link, with a delay cell on that link where its hold needs it, and the scan shift check runs on the fixed layout (review row S-10).
+
+The spares leak 1.49 uW at TT (0.42 uW of it in the SLVT cells), 0.7% of release 1.3's standard-cell leakage, by the router's power report at TT on release 1.4's layout.
+ASAP7 has no antenna rules and no diode cell, so no antenna check covers the tie nets or a later fix wire, and a metal-only fix can never add a diode (review row S-9). A fix wire over 20 um gets the cluster's BUFx2.
+Release 1.3's global route leaves 1,088 gcells over capacity, 1,065 of them east of x = 150 um, and no spare cell or tie wire lies in any of them. A fix in the east part of the image store or the drain must route its wires on M4 to M7 over those gcells (review row S-8).
+
+Insertion and checks
+~~~~~~~~~~~~~~~~~~~~
+
+The insertion is a stage of its own on release 1.3's final database, ``flow/spare_eco.tcl``.
+It reads release 1.3's routed layout with its extracted parasitics, removes the fill, fixes every cell of release 1.3, finds the free sites by query, places and ties the clusters, routes the tie nets, fills again and writes the database.
+The router reroutes some of release 1.3's wires beside the new cells to keep its spacing, but changes no connection (review row S-7).
+The final report then extracts the parasitics again, and timing repair runs only if sign-off needs it.
+
+The own spare check reads the final DEF and the plan, and fails unless every cluster holds the planned kinds and counts, every unit's reach is within the bound for every kind, every spare input is on its cluster's tie net, every spare output is open, no spare is in a scan chain and every spare sits on free sites outside the macros' halos and the blockages.
+Sign-off's goals for ``psc-spare`` are no moved cell, 8.7 ps of hold at FF, and setup at SS no more than 2 ps below release 1.3's +29.4 ps.
+Its frozen check lists the spares as exceptions, because the clock tree item counts every added flop, although the spare flops sit on no clock net.
