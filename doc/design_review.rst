@@ -2,7 +2,7 @@ Design review
 =============
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
-DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, E-n from the review of the status register ECO of release 1.2, F-n from the review of the 1.2 GHz grade's budgets and layout plan for release 1.3, and P-n from the project's own work.
+DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, E-n from the review of the status register ECO of release 1.2, F-n from the review of the 1.2 GHz grade's budgets and layout plan for release 1.3, S-n from the review of the spare cell plan for release 1.4, and P-n from the project's own work.
 A test named here is a run of the top-level testbench (``+test=NAME``), a case is one of its directed steps, a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
@@ -370,6 +370,71 @@ The status column says what was run.
      - minor
      - Left as it is: the paths are a flop and a wire, and layout and sign-off read both bounds.
      - sign-off slack and constrained checks of every release
+   * - S-1
+     - On the first insertion the CLK pin of every spare flop (96 of 96) was on no net, because the insertion tied only pins of signal type ``SIGNAL`` and the LEF gives CLK the type ``CLOCK``. A floating gate can rest near mid-rail and draw current. Sign-off's structure check failed on the 96 pins, and the own spare check failed them too.
+     - serious
+     - The insertion ties every input that is not a supply pin, CLK included.
+     - own spare check and sign-off structure check of psc-spare (run R25)
+   * - S-2
+     - A fix on the intake's read select at the east side cannot add a gate level. ``intake_read`` carries the design's worst path (24.7 ps), and a NAND2 18.4 um away costs 52 to 69 ps, while even a gate beside it costs 26 ps. The plan had put the intake under the image store's 30.7 ps.
+     - serious
+     - The specification puts the intake's read select beside the write select into the macros, where a fix must replace a level of logic with a spare that does its job and the fix together. No cluster place can make an added level fit there.
+     - none; the specification's reach table
+   * - S-3
+     - The plan's delay rule, 16 ps plus 14 ps for every 10 um, came out 20% to 75% low on real nets, because it took one edge of the NAND2 and left out the slower rising edge, the driver's slew, the derate and the inverter that an AND-type term needs. ``pair_data_q[95]`` (80.5 ps) costs 93 to 97 ps at 30 um, and the miss entry state net ``_2202_`` (58.7 ps) keeps 10.4 ps with a NAND2 at 15.5 um and misses with a NOR2 or a NAND2 and an inverter.
+     - serious
+     - The specification now takes about 26 ps for the gate and 2.4 to 3.3 ps for each micrometre of distance from the library arcs of both edges with the derate, and gives the distance within which one gate fits for each class. An 80 ps class fits within about 19 um, not 30 um. The SLVT gates save 3 to 9 ps.
+     - none; the review's delay model agreed with the timer to 0.2 ps
+   * - S-4
+     - One flop of each cluster, connected to the nearest flop's clock leaf and fed by the nearest flop on another leaf, failed hold at FF in 6 of 48 clusters and stayed under 8.7 ps in 15, at worst -22.6 ps. The cluster's ``HB1xp67`` adds 12 ps at FF.
+     - moderate
+     - Each cluster also holds an ``HB3xp67``, about 31 ps at FF, and the specification says that the capture leaf is chosen for its latency.
+     - none yet; the next release's hold sign-off of a fix
+   * - S-5
+     - The nearest leaf net to a cluster is often behind a unit's clock gate (``clknet_leaf_44_u_image_store__01254_`` behind the image store's write gate), where a fix flop would be clocked only while that gate is enabled.
+     - moderate
+     - The specification says that a fix flop takes a leaf of its own clock and gate.
+     - none yet
+   * - S-6
+     - The first insertion placed each cell at its own nearest free site, so clusters 13 and 24 were split into two groups about 40 um apart on either side of a bank, and the tie nets ran to 48.5 um with segments on M5 and M6. The cluster places came from medians, which can fall on a macro, and the plan read the macros as logic.
+     - moderate
+     - Seeds move to the unit's nearest placed cell, macros and taps are left out, each cluster moves to the nearest point with room for it, and the insertion fails if a cell lies more than 10 um from its cluster's point. Release 1.4's clusters lie within 4.3 um, and its tie nets are 19 um at most.
+     - the insertion's cluster report and the own spare check (run R25)
+   * - S-7
+     - The detailed route of the first insertion rerouted 162 of release 1.3's nets beside the new cells, two clock leaf nets among them, while the plan said that every wire of release 1.3 stays. Connections and setup were unchanged.
+     - minor
+     - The specification says that no cell or connection of release 1.3 changes and that the router moves neighbouring wires. Sign-off's frozen check gives the count.
+     - frozen check of psc-spare (run R25)
+   * - S-8
+     - The insertion does not measure congestion. No spare cell or tie wire lies in release 1.3's 1,088 overflowing gcells, but 1,065 of them are east of x = 150 um, where a fix's new wires would cross edges already over capacity.
+     - moderate
+     - The specification says that fixes there route on M4 to M7 over those gcells. No congestion figure is taken after the insertion, because its incremental global route stores none.
+     - none
+   * - S-9
+     - ASAP7's LEFs hold no antenna rules and no diode cell, so neither the tie nets nor a later fix wire can be checked, and a metal-only change can never add a diode.
+     - minor
+     - Stated in the specification, with the BUFx2 for fix wires over 20 um.
+     - none possible in this kit
+   * - S-10
+     - A fix flop with SE and SI tied stays outside scan, against full scan, and stitching it into a chain link brings back the hold case of row F-3.
+     - moderate
+     - The specification says that a fix flop joins the nearest link with SE from the nearest ``scan_en`` net, with a delay cell where the link's hold needs it, and that the scan shift check runs on the fixed layout.
+     - none yet; the next release's scan shift check
+   * - S-11
+     - Equivalence had not been run with the spares present, which add 96 registers with open outputs.
+     - minor
+     - Sign-off's equivalence of psc-spare compares the final netlist with release 1.3's synthesized netlist.
+     - equivalence check of psc-spare (run R25)
+   * - S-12
+     - The kinds cannot build a clock gate, a driver for a select of many loads (row F-1's has 50), more than two register or counter bits in one cluster, or an SLVT flop, and a constant high costs an inverter.
+     - minor
+     - Each cluster also holds a ``BUFx4f``. The other limits are listed in the specification, and no clock gate was added, because a spare gate with a tied clock is one more clock-tree change and a fix can take an existing gate's enable.
+     - none
+   * - S-13
+     - Figures did not match the data: the spares took 2.8% of the free sites, not 7%, the clusters by unit added up to 49, the committed plan script did not give the build's cluster places, and its sample followed the DEF's order.
+     - minor
+     - The figures are taken again from run R25, and the sample is taken in order of place.
+     - run R25
 
 Directed cases of the pipeline model
 ------------------------------------
