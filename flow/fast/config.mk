@@ -4,7 +4,8 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../compact/config.mk
 FAST_DIR := $(FLOW_DIR)/fast
 
 # Constraints
-# The functional mode at 833 ps; the shift mode is release 1.0's.
+# The functional mode at 833 ps. The shift mode's constraints are constraints/psc_fast_shift.sdc, which the own
+# checks and sign-off read, with the scan port delays and crossing bounds at 833 ps.
 export SDC_FILE = $(PROJECT_DIR)/constraints/psc_fast_func.sdc
 
 # Floorplan
