@@ -70,6 +70,10 @@ step fast-floorplan make fast-check-floorplan
 step fast-equivalence make fast-equiv
 step fast-early make fast-signoff-early
 
+# Release 1.4: release 1.3 routed, the spares inserted, and their own check with its bad case
+step spare-layout make spare-eco
+step spare-check make spare-own-spares spare-own-spares-bad
+
 wait $function_job
 count function
 wait $status_function_job
