@@ -4,7 +4,7 @@ Integration notes
 These notes are for you when you place ``psc`` in a graphics engine as a hard block.
 They cover what the engine top must provide and what it receives.
 The ports and their behaviour are specified in the interface document, and every figure below names the run that measured it (see the runs table).
-They describe release 1.0 (commit 6c396d7), and the last sections give what differs in release 1.1, the same block in a compact outline, in release 1.2, which adds two status registers, and in release 1.3, the 1.2 GHz grade.
+They describe release 1.0 (commit 6c396d7), and the last sections give what differs in release 1.1, the same block in a compact outline, in release 1.2, which adds two status registers, in release 1.3, the 1.2 GHz grade, and in release 1.4, release 1.3 with spare cells.
 Later commits changed the testbench, the protocol models, the flow scripts and the documents but no view of release 1.0, and runs R12 and R16 rebuilt its layout with the same figures.
 
 Views
@@ -166,10 +166,67 @@ Give the node a hop count, keep six idle words after every data word, and expect
 Power
 -----
 
-``make power`` rebuilds the gate-level activity of the testbench's workload run on the final netlist and reads the power of the standard cells at TT with extracted parasitics.
+``make power`` builds the gate-level activity of the testbench's workload run on the final netlist and reads the power of the standard cells at TT with extracted parasitics.
 The run prints the windows that it measures as ``FIGURE`` lines: sustained hit binds from ``sustained_start_ns`` to ``sustained_end_ns``, and an idle block with its clocks running from ``idle_start_ns`` to ``idle_end_ns``.
 In run R09 the idle block drew 0.959 mW against 30.020 mW sustained, 3.19%.
 The macros' power is not part of these figures.
+
+Switching activity
+~~~~~~~~~~~~~~~~~~
+
+``make views`` (and its ``compact-``, ``status-``, ``fast-`` and ``spare-`` forms) also writes the gate-level activity of the two power windows as SAIF, so that you can compute the block's power at the engine top from the same switching that the power report measures.
+Both files come from the workload run of ``make power`` on the final netlist, and one run builds the report and the files together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - File
+     - Window (release 1.3)
+     - Content
+   * - ``psc_sustained.saif``
+     - 3194.6 to 10544.9 ns
+     - Sustained hit binds, from ``FIGURE sustained_start_ns`` to ``sustained_end_ns``
+   * - ``psc_idle.saif``
+     - 10544.9 to 12627.4 ns
+     - Idle block with its clocks running, from ``FIGURE idle_start_ns`` to ``idle_end_ns``
+
+The windows are those of the bench's ``FIGURE`` lines and can move with the netlist, so take the times of a build from its power report. Each file's ``DURATION`` gives the length of its window in ps.
+The simulator dumps the nets of the block from 3000 ns as VCD, and ``scripts/write_saif.py`` cuts each window from that dump before it is removed.
+The simulator's own SAIF output cannot be used, because it always runs to the end of the simulation (13291.3 ns), after the idle window has ended.
+Every cell pin and port of the block is given the activity of the net it sits on, as the power check does with ``read_vcd -nets``.
+A change at the exact instant that a window ends is counted in the next window, so the two files never share a toggle.
+
+Each file is SAIF 2.0 with a time unit of 1 ps, and names the block's pins under the testbench instance ``psc_power_tb/bench/dut``.
+In a session on the block alone, after the netlist, the libraries, the constraints and the parasitics are loaded, you read a window with::
+
+    read_saif -scope psc_power_tb/bench/dut psc_sustained.saif
+
+At the engine top, the pins must be found under the block's own instance.
+Rename the third ``INSTANCE`` line of the file, ``(INSTANCE dut``, to that instance (``u_psc``, for example) and read the file with ``-scope psc_power_tb/bench``.
+
+Every build reads both files back in the router at TT with extracted parasitics and compares the standard-cell power with the figure that the power check takes from the dump.
+The build fails when the two differ by more than 0.5% or when less than 95% of the pins get an activity.
+On release 1.3 the figures were (the first build with the files, on release 1.3's layout of run R21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - From the dump
+     - From the SAIF
+     - Pins annotated
+   * - Sustained
+     - 35.105 mW
+     - 35.105 mW
+     - 100.0%
+   * - Idle
+     - 1.219 mW
+     - 1.219 mW
+     - 100.0%
+
+Over the span from the idle window's start to the end of the run, the converter's counts matched the simulator's own SAIF on every pin and net, except for 331 on the core clock, where the simulator also counts the edge at the run's last instant.
+The files are about 19 MB and 17 MB, so they are not committed in ``handoff/`` and are rebuilt by ``make views``, like the GDS, the netlist and the parasitics.
 
 Estimates
 ---------
@@ -342,3 +399,43 @@ Balance the block's ``clk`` pin with the new mean insertion delays, which are ab
 The timing models are new, with the same pins and the same arcs: take ``handoff/psc-fast`` in place of ``handoff/psc-status`` and the netlist, parasitics and GDS from ``make fast-views``.
 The interface is release 1.2's: seven cycles of hit latency into an idle block, 11 cycles a bind at six lanes, and the same registers at the same addresses.
 The hold margin inside the block is 12.5 ps at FF, so the advice of the Timing section on a top's flat timing holds as for release 1.0.
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 is release 1.3 with 48 clusters of spare gates and flops in its free sites, for later fixes in the metal and via layers alone.
+Every cell, connection, pin and clock of release 1.3 stays, and sign-off checks the ports, pin order, outline, placement and clock tree against release 1.3's final DEF.
+The router rerouted 246 of release 1.3's nets beside the new cells to keep its spacing, without changing a connection.
+``make spare-views`` builds its views into ``build/spare/views``, and the small ones, with the list of spare cells, are committed in ``handoff/psc-spare``.
+The figures below are those of run R25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Cells, placed and routed
+     - 63,435
+     - 64,443, of them 1,008 spare cells in 48 clusters
+   * - Standard-cell area
+     - 8,251.5 um2
+     - 8,367.7 um2
+   * - ``clk`` and ``ring_clk`` insertion
+     - as in the Release 1.3 section
+     - the same, since no spare is on a clock net
+   * - Setup at SS, hold at FF (sign-off)
+     - +29.4 ps, +12.5 ps
+     - +29.4 ps, +12.5 ps
+   * - Standard-cell power at TT, sustained and idle
+     - 35.105 and 1.219 mW
+     - 35.115 and 1.220 mW
+   * - Static drop, worst rail
+     - 2.11%
+     - 2.11%
+
+Take ``handoff/psc-spare`` in place of ``handoff/psc-fast``. The timing views give the same arcs within the views check's bound, and the LEF is release 1.3's.
+``handoff/psc-spare/spare_cells.txt`` lists every spare cell with its cluster, the unit that the cluster serves, its master, the lower left corner of its place in um and its orientation, and is written by ``scripts/list_spares.py`` from the final DEF.
+Every spare input is tied low by its cluster's ``TIELOx1``, every spare output is open, and the spare flops are on no clock net and in no scan chain.
+A metal-only fix connects spare cells as the specification's Spare cells section says, with the delay figures there, and keeps them within 30 um of the logic that it changes.

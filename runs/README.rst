@@ -277,3 +277,25 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 7,879, 8,076, 8,081 and 8,252
      - 57,891, 61,429, 61,473 and 63,435
      - ``r23_release_signoff.rst``
+   * - R24
+     - e5a9ae7
+     - release 1.3's routed layout measured for the spare plan: setup classes under 120 ps, free sites, cells
+     - +24.7 (flow)
+     - 0
+     - 
+     - 
+     - 
+     - 8,252
+     - 63,435
+     - ``r24_spare_plan.rst``
+   * - R25
+     - 91123e1
+     - release 1.4, spare insertion on release 1.3's final database, attempts A and B, sign-off and own checks of B, then ``--record``
+     - +29.4
+     - 0
+     - +12.5
+     - incremental
+     - 0
+     - 8,368, of it 116 in spares
+     - 64,443, of them 1,008 spares
+     - ``r25_spare_insertion.rst``

@@ -59,6 +59,26 @@ psc-fast,setup_slack_ns,0.029435
 psc-fast,synth_cells,46448
 psc-fast,timed_endpoints,33574
 psc-fast,wire_length_um,658941
+psc-spare,bench_bind_cycles,11
+psc-spare,bench_cycles,15956
+psc-spare,bench_idle_end_ns,12627.4
+psc-spare,bench_idle_start_ns,10544.9
+psc-spare,bench_lanes,6
+psc-spare,bench_sustained_end_ns,10544.9
+psc-spare,bench_sustained_start_ns,3194.6
+psc-spare,cell_area_um2,8367.7
+psc-spare,core_area_um2,28689.3
+psc-spare,die_area_um2,30985.6
+psc-spare,excepted_endpoints,767
+psc-spare,exceptions,20
+psc-spare,hold_slack_ns,0.012535
+psc-spare,max_delays_ns,1.283
+psc-spare,period_ns,0.833
+psc-spare,power_mw,115.402
+psc-spare,setup_slack_ns,0.029418
+psc-spare,synth_cells,46448
+psc-spare,timed_endpoints,33574
+psc-spare,wire_length_um,659638
 psc-status,bench_bind_cycles,11
 psc-status,bench_cycles,15846
 psc-status,bench_idle_end_ns,14186.2
