@@ -745,7 +745,7 @@ Size and count
 A cluster is 20 spare cells and its tie cell, 2.42 um2 in all.
 Release 1.3's standard cells cover 8,251.5 um2 (run R24), so 1% to 2% of that is 83 to 165 um2, or 34 to 68 clusters.
 Release 1.4 has 48 clusters, 1,008 cells and 116.2 um2, which is 1.41% of release 1.3's cell area and is counted in the utilization like any other cell.
-The number is set by reach: with 48 clusters every unit's logic lies within about 23 um of a cluster's place, and 60 clusters leave the lookup at 25.1 um because its logic is strung along the bank channels (review row S-13).
+The number is set by reach: with 48 clusters every unit's logic lies within 23.2 um of a cluster's place, and 60 clusters, 25% more area, would take that only to 21.0 um, because the lookup's and the drain's logic is strung along the bank channels and the east edge (``scripts/plan_spares.py`` on release 1.3's final DEF).
 The free sites are not the limit. After the fill is removed, release 1.3 leaves 259,528 free sites (about 3,780 um2), of which the spares take 3.1%.
 
 Places
