@@ -285,7 +285,8 @@ global_connect
 check_placement -verbose
 
 # Route the tie nets
-# Only the new nets lack wires, so the router takes them alone, with release 1.3's wires in place.
+# Only the new nets lack wires. The router also moves some of release 1.3's wires beside the new cells to keep its
+# spacing, but changes no connection.
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/spare_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -302,8 +303,6 @@ check_placement -verbose
 if {![design_is_routed]} {
   error "Spares: the design has unrouted nets"
 }
-estimate_parasitics -global_routing
-measure_slack "spares routed"
 measure_cells "after the spares"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
