@@ -822,6 +822,7 @@ Ties, clocks and scan
 
 Every input of a cluster's spares, the flops' D, SI, SE and CLK included, is on the cluster's tie net ``spare_cNN_low`` from its ``TIELOx1``, and every spare output is left open.
 The spare flops are therefore not clocked, are in no scan chain and put no load on the clock tree, so release 1.3's tree and chains stand unchanged.
+Sign-off's structure check and LVS pass with the open outputs and the tie cells, and its equivalence check with the unclocked spare flops (run R25).
 The tie nets are 14 um long on average and 19 um at most, on M1 to M4 (one touches M5).
 
 A fix that uses a spare flop moves its CLK to a leaf net of its own clock and gate, chosen for its latency against the flops that feed and take the new bit, and not merely for its distance, because the nearest leaf is often behind a unit's clock gate (review row S-5).
