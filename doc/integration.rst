@@ -352,7 +352,7 @@ Release 1.3 is release 1.2's function, registers included, for the engine's fast
 It was synthesized and laid out anew in release 1.1's outline, so the die, the core, every pin's place on its edge and the supply straps are those of releases 1.1 and 1.2, and sign-off checks the ports, pin order and outline against release 1.2's final DEF.
 Inside, every cell, the scan chains and the clock tree are new.
 ``make fast-views`` builds its views into ``build/fast/views``, and the small ones are committed in ``handoff/psc-fast``.
-The figures below are those of run R22, which run R23 repeated on commit 411cc5b.
+The figures below are those of run R22, which runs R23 and R26 repeated on commits 411cc5b and 98cb61a.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,7 @@ Release 1.4 is release 1.3 with 48 clusters of spare gates and flops in its free
 Every cell, connection, pin and clock of release 1.3 stays, and sign-off checks the ports, pin order, outline, placement and clock tree against release 1.3's final DEF.
 The router rerouted 246 of release 1.3's nets beside the new cells to keep its spacing, without changing a connection.
 ``make spare-views`` builds its views into ``build/spare/views``, and the small ones, with the list of spare cells, are committed in ``handoff/psc-spare``.
-The figures below are those of run R25.
+The figures below are those of run R25, which run R26 repeated on commit 98cb61a.
 
 .. list-table::
    :header-rows: 1

@@ -299,3 +299,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 8,368, of it 116 in spares
      - 64,443, of them 1,008 spares
      - ``r25_spare_insertion.rst``
+   * - R26
+     - 98cb61a
+     - all five releases from a clean checkout, ``--release``, then ``--record``; two earlier attempts on 40efdf6 did not finish (disk full, machine shut down)
+     - +49.9, +55.1, +55.1, +29.4 and +29.4
+     - 0
+     - +8.7, +12.3, +12.3, +12.5 and +12.5
+     - 221, 432, incremental, 1,292 and incremental
+     - 0
+     - 7,879, 8,076, 8,081, 8,252 and 8,368
+     - 57,891, 61,429, 61,473, 63,435 and 64,443
+     - ``r26_release_signoff.rst``

@@ -11,17 +11,18 @@ Release 1.2 is release 1.1's layout with two status registers added by an ECO, w
 Release 1.3 is release 1.2's function laid out anew for 1.2 GHz in the same outline, shown in `doc/psc_fast_layout.png` (run R22).
 Release 1.4 is release 1.3's layout with 48 clusters of spare cells, which `doc/psc_spare_layout.png` marks by number on the placed cells (run R25, drawn by `make spare-cluster-picture`).
 
-**Status: four releases, all signed off.** Release 1.0 is commit 6c396d7 (run R09), in a 277.668 x 140.130 um outline.
+**Status: five releases, all signed off.** Release 1.0 is commit 6c396d7 (run R09), in a 277.668 x 140.130 um outline.
 Release 1.1 is the same netlist in a 248.940 x 124.470 um outline, 80% of the area, and is commit 2390a73 (run R16).
 Release 1.2 is release 1.1 with the read-only registers STATUS and CREDIT_WAIT, built as an ECO on release 1.1's routed layout, and is commit 73269b4 (run R19).
 Release 1.3 is release 1.2's function synthesized and laid out anew for a 1.2 GHz core clock in release 1.1's outline and pins, and is commit 411cc5b (run R23); its figures were first measured by run R22 on commit d7b82c0.
+Release 1.4 is release 1.3 with spare cells for metal-only fixes, and is commit 98cb61a (run R26); its figures were first measured by run R25 on the working tree of commit 91123e1 with its hand-off copies, which the next commit adds, and its `--record` run wrote psc-spare's rows (runs/r25_spare_insertion.rst).
 Run R23 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 411cc5b with nothing beside it, built all four layouts and gave `SIGNOFF PASS` for `psc`, `psc-compact`, `psc-status` and `psc-fast`, with every own check passing on all four (20, 20, 22 and 22). `--record` runs of each configuration on that build then left runs/signoff.csv unchanged (runs/r23_release_signoff.rst).
-Release 1.4, release 1.3 with spare cells, gave `SIGNOFF PASS psc-spare` and 24 of 24 own checks in run R25 on the working tree of commit 91123e1 with its hand-off copies, which the next commit adds, and its `--record` run wrote psc-spare's rows (runs/r25_spare_insertion.rst).
+Run R26 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 98cb61a, built all five layouts and gave `SIGNOFF PASS` for `psc`, `psc-compact`, `psc-status`, `psc-fast` and `psc-spare`, with every own check passing on all five (20, 20, 22, 22 and 24), in 2 h 31 min. `--record` runs of each configuration on that build then left runs/signoff.csv unchanged (runs/r26_release_signoff.rst).
 
 ## Targets and results
 
 Each figure names the run and commit that measured it.
-Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12, R16, R18 and R19 repeated exactly, release 1.1's those of run R16 (commit 2390a73), which R18 and R19 repeated, release 1.2's those of run R19 (commit 73269b4), which R23 repeated, release 1.3's those of run R22 (commit d7b82c0), which R23 repeated on commit 411cc5b, and release 1.4's those of run R25, made on the working tree of commit 91123e1 with its hand-off copies.
+Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12, R16, R18, R19, R23 and R26 repeated exactly, release 1.1's those of run R16 (commit 2390a73), which R18, R19, R23 and R26 repeated, release 1.2's those of run R19 (commit 73269b4), which R23 and R26 repeated, release 1.3's those of run R22 (commit d7b82c0), which R23 repeated on commit 411cc5b and R26 on commit 98cb61a, and release 1.4's those of run R25, made on the working tree of commit 91123e1 with its hand-off copies, which R26 repeated on commit 98cb61a.
 In the cell rows the spare cells of release 1.4 are counted apart from release 1.3's cells.
 
 | Target | Specification | Release 1.0 | Run, commit | Release 1.1 | Run, commit | Release 1.2 | Run, commit | Release 1.3 | Run, commit | Release 1.4 | Run, commit |
@@ -117,6 +118,7 @@ Releases 1.2 and 1.3 run ten of the twelve runs of the earlier bench and the sta
 ## Release 1.4
 
 Release 1.4 is release 1.3 with spare cells, so that a fix after the 1.2 GHz grade goes to masks can change the metal and via layers alone.
+It is commit 98cb61a. Run R26 signed it off on a clean checkout of that commit in the same run as releases 1.0 to 1.3, and the commits after it add only that run's records and documents.
 It is a level of its own, `psc-spare`, and releases 1.0 to 1.3 build and sign off as before.
 The function, constraints, bench and limits are release 1.3's, from the same patches on copies in `build/spare`, and the spares are in no RTL file.
 `flow/spare_eco.tcl` inserts them as a stage on release 1.3's final database, and `make spare-TARGET` runs any target on release 1.4.
