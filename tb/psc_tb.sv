@@ -1660,7 +1660,7 @@ module psc_tb;
     if (rate < real'(BIND_CYCLES) - 0.5)
       fail($sformatf("%0.2f cycles per bind is faster than %0d lanes allow, so the design's LANES is not %0d",
                      rate, LANES, LANES));
-    $display("FIGURE bind_cycles %0.2f", rate);
+    measure_turn_streams(rate);
     $display("FIGURE lanes %0d", LANES);
   endtask
 
@@ -3565,6 +3565,48 @@ module psc_tb;
       $display("BENCH PASS");
     $finish;
   end
+
+  // Full blocks in turn
+
+  // Back-to-back binds of the keys in turn; returns cycles per bind as measure_rate does
+  task automatic measure_turns(key_t keys[$], int count, int skip, output real rate);
+    int first = bind_accept_cycles.size();
+    for (int i = 0; i < count; i++)
+      push_bind(keys[i % keys.size()]);
+    wait_accepted(count * 200);
+    rate = real'(bind_accept_cycles[first + count - 1] - bind_accept_cycles[first + skip]) / real'(count - 1 - skip);
+    wait_drained();
+  endtask
+
+  // Bind full blocks in turn, and one repeated, that load single unit buses as far as the rate's condition allows
+  // Random draws seldom put such blocks back to back, so the workload's figure is the slowest of these streams and
+  // the random one.
+  task automatic measure_turn_streams(real random_rate);
+    key_t heavy_first;
+    key_t heavy_second;
+    key_t even_first;
+    key_t even_second;
+    key_t streams [3][$];
+    real rate;
+    real worst;
+
+    worst = random_rate;
+    heavy_first = record_key(2, '{7, 1, 3, 5, 6, 4}, '{11, 11, 11, 11, 11, 3});
+    heavy_second = record_key(3, '{7, 1, 0, 2, 3, 4}, '{11, 11, 11, 11, 5, 9});
+    even_first = record_key(4, '{5, 7, 1, 2, 7, 3, 4, 2, 0, 1, 2, 1, 0, 6}, '{2, 3, 2, 2, 7, 7, 7, 1, 1, 2, 1, 2, 9, 4});
+    even_second = record_key(5, '{4, 0, 5, 6, 7, 4, 2, 6, 7, 2, 3, 7}, '{1, 9, 10, 2, 1, 2, 1, 7, 8, 4, 6, 1});
+    streams[0] = '{heavy_first, heavy_second};
+    streams[1] = '{even_first, even_second};
+    streams[2] = '{heavy_first};
+    for (int stream = 0; stream < 3; stream++) begin
+      warm(streams[stream]);
+      measure_turns(streams[stream], 200, 24, rate);
+      note($sformatf("full blocks in turn, stream %0d: %0.2f cycles per bind", stream, rate));
+      if (rate > worst)
+        worst = rate;
+    end
+    $display("FIGURE bind_cycles %0.2f", worst);
+  endtask
 
   // Watchdog
   initial begin
