@@ -149,7 +149,7 @@ Scan
 
 The block has eight chains, which enter on ``scan_in`` and leave on ``scan_out``.
 Chains 0 to 6 hold 1,021 or 1,022 flops of the ``clk`` domain each, and chain 7 holds the 55 flops of the ring node on ``ring_clk``.
-Chains 0 and 3 and chain 7 leave inverted, because the scan flops have only an inverted output.
+The scan flops have only an inverted output, so every chain of odd length has an inverter before its scan output, and every chain passes its scan input to its output unchanged after as many shifts as it has flops.
 No chain ends on the first flop of a synchronizer.
 
 Shift runs at 200 MHz on both clocks with ``scan_en`` high, which also opens every clock gate.
@@ -282,7 +282,7 @@ The figures below are those of the compact layout of runs R14 (second attempt) a
      - 0.67, 0.50 and 0.58 ps at SS, TT and FF
    * - Scan chains
      - eight chains, stitched by location
-     - the same lengths and inverted ends, but the flops of each chain follow the compact placement, so test patterns must be generated from release 1.1's netlist
+     - the same lengths, but the flops of each chain follow the compact placement, so test patterns must be generated from release 1.1's netlist
    * - Idle power
      - 0.959 of 30.020 mW, 3.19%
      - 0.987 of 30.343 mW, 3.25%

@@ -55,7 +55,7 @@ No ready depends on its valid in the same cycle.
    * - ``cmd_busy``
      - out
      - 1
-     - A request in flight, a write not yet delivered, or a credit outstanding; it rises within two cycles of the acceptance and falls within two cycles of the last credit's return
+     - A request in flight, a write not yet delivered, or a credit outstanding. It rises at the edge after the edge that accepts a bind, an invalidate or a prefetch, but a prefetch accepted while the prefetch enable is off does not raise it. With nothing else in flight, it falls at the edge after the edge that samples the last credit or, when no credit is outstanding, at the second edge after the last install or discard of a fill or the last invalidate taking effect. A prefetch that takes a miss entry while nothing else is in flight lets it fall for the one cycle after the edge that takes the entry.
    * - ``axi_ar*``
      - out, ``axi_arready`` in
      - 72
@@ -106,6 +106,7 @@ No ready depends on its valid in the same cycle.
      - Scan chains; chain 7 holds the ring node's flops
 
 A transfer happens on the rising edge of ``clk`` at which both valid and ready are high.
+A request's valid and handle must stay unchanged until it is accepted.
 Requests of the three command channels can be accepted in the same cycle.
 They are then ordered invalidate first, then bind, then prefetch.
 
@@ -161,7 +162,8 @@ A malformed block therefore never stalls the block or writes outside its units.
 
 The expander consumes ``LANES`` dwords of the block each cycle, headers and values alike, and each block starts on a fresh lane cycle.
 A block that is not ended early takes ceil(64 / ``LANES``) cycles of expansion, and a block that ends at dword d takes ceil((d + 1) / ``LANES``).
-Each unit bus carries one write a cycle, so this rate holds only while no unit receives more than 64 / ``LANES`` writes from one block.
+Each unit bus carries one write a cycle, so this rate holds only while no unit receives more than ceil(64 / ``LANES``) writes from one block.
+The bind rate of back-to-back blocks that end early is not specified.
 
 Bind, prefetch and invalidate
 -----------------------------
@@ -179,8 +181,9 @@ The first write of a hit into an idle block is driven on its unit bus from the t
 With ``LANES`` = 6, back-to-back hit binds of full blocks sustain one bind every 11 cycles, given that no unit receives more than 11 writes from one block and every unit returns each credit within two cycles of taking its write (within N - 2 cycles for a credit limit of N).
 
 A prefetch asks for a block to be fetched into the cache without expansion.
-It is a hint: the block may drop it.
-It is dropped when its handle is cached or being fetched, when the prefetch enable is off, or when taking a miss entry would leave none free.
+It is a hint, and it is dropped only when its handle is cached or being fetched, when it is accepted while the prefetch enable is off, when taking a miss entry would leave none free, or when an invalidate of its handle is accepted after it and before it has taken a miss entry.
+A prefetch that already holds its miss entry when such an invalidate is accepted is not dropped, and its fetch is marked like any fetch in flight (see `Ordering rules`_).
+The last drop case holds from release 1.5. Releases 1.0 to 1.4 can install the fill of a prefetch accepted up to three cycles before such an invalidate, so that a later bind of its handle hits.
 
 An invalidate removes the cached copy of its handle.
 It takes effect once every bind accepted before it that uses that handle has read its block.
@@ -226,6 +229,7 @@ Clearing CONTROL bit 0 stops acceptance only, and binds already accepted complet
 
 A bind whose copy was replaced before it read therefore sees memory as it stood at the later fetch.
 You must change a block in memory only together with an invalidate of its handle, and binds accepted before that invalidate may read either version, whole.
+A core reset counts as an invalidate of every handle, so memory may change while the core is in reset.
 
 AXI4 read master
 ----------------
@@ -248,7 +252,7 @@ AXI4 read master
    * - ``axi_arcache``, ``axi_arprot``
      - From the AXI attribute register
    * - ``axi_rready``
-     - High whenever the block is out of reset, because every miss entry owns a fill buffer slot
+     - Rises with the command readies at the edge after the logic leaves reset and then stays high, because every miss entry owns a fill buffer slot
 
 At most four fetches are outstanding, one for each ID.
 Read data of different IDs may interleave and return in any order.
@@ -294,7 +298,7 @@ A header with hop count zero is taken by the block and leaves with hop count 15.
 For a read, the block replaces the data word with the register's value.
 For a write, the data word passes unchanged and the register takes its value.
 
-An access is taken without effect, and a read returns zero, when it arrives while a previous access of the block is still crossing, or while the core is in reset.
+An access is taken without effect, and a read returns zero, when it arrives (an access arrives with its header) while a previous access of the block is still crossing, or while the core is in reset.
 
 Registers
 ---------
@@ -314,7 +318,7 @@ A core reset sets every register to its default and clears the counters.
    * - 0x00
      - CONTROL
      - 0x0003
-     - Bit 0 enable: while low, every command ready is low. Bit 1 prefetch enable: while low, prefetches are accepted and dropped.
+     - Bit 0 enable: while low, every command ready is low, from the edge after the write of bit 0 takes effect. Bit 1 prefetch enable: while low, prefetches are accepted and dropped.
    * - 0x01
      - AXI_ATTR
      - 0x0023
@@ -364,13 +368,15 @@ A core reset sets every register to its default and clears the counters.
      - 0
      - Error fills
 
+Bits without a field read zero and ignore writes.
 Counters are 32 bits and wrap.
-A bind counts once, as a hit or a miss, at its in-order lookup: a bind that misses and then reads the fill installed for it is one miss, and a bind that completes with no writes is a miss.
+A bind counts once, as a hit or a miss, at its in-order lookup: a bind that misses and then reads the fill installed for it is one miss, and a bind whose fill returned an error is a miss.
 ERRORS counts every fill with an error beat, of a bind or a prefetch, and discarded fills too.
 STALLS counts while CONTROL bit 0 is low as well.
 An event is counted at most two cycles after it happens, and an access served after that sees it.
-The even address reads the low half and captures the high half, which the odd address then returns.
+The even address reads the low half and captures the high half, which the odd address then returns, and each counter has its own capture.
 Writes to counters are ignored.
+A write takes effect at the second, third or fourth ``clk`` edge after the ``ring_clk`` edge that samples its data word.
 A change of a credit limit applies from the next cycle, and a limit below the writes outstanding stops that unit until enough credits return.
 
 Status registers
@@ -393,7 +399,7 @@ Releases 1.0 and 1.1 read zero at 0x04 and 0x05, as at every address not listed,
    * - Miss entries busy
      - Miss entries that hold a fetch of a bind or a prefetch. An entry counts from the edge that takes it, before its AR request is issued, until the edge that frees it, after its fill is installed, discarded or dropped for an error. Every AR request whose last beat has not yet been accepted therefore holds one entry, and with no bind, prefetch or fill in progress every entry is free.
    * - CREDIT_WAIT bit u
-     - A write to unit u has been read from the image store and is ready to leave, and the writes outstanding on unit u have reached the unit's credit limit, so the write waits for a credit. The writes outstanding are the writes sent on the unit's bus less the credits returned, so the bit can be set only while that count, taken at the ports, is at or above the limit.
+     - A write to unit u has been read from the image store and is ready to leave, and the writes outstanding on unit u have reached the unit's credit limit, so the write waits for a credit. The writes outstanding are the writes sent on the unit's bus less the credits returned. A write counts as sent from the edge that drives it onto the unit bus, and a credit as returned from the edge that samples it, so the bit can be set only while that count, taken at the ports, is at or above the limit.
 
 Each read returns every field of its register as it stood at one ``clk`` edge, the edge at which the core takes the read.
 Seen at the ports, that is the second, third or fourth ``clk`` edge after the ``ring_clk`` edge that samples the read's header, because the crossing takes two or three core edges at the synchronizer and the two clock trees have different insertion delays.

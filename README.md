@@ -144,7 +144,7 @@ These weaknesses are listed and do not fail:
 - Coverage leaves two defensive arms of the RTL unreached, a full write queue and a lookup miss with no free entry, because no input can reach them (review row H-2).
 - The directed cases' meeting edges are fixed numbers of the frozen RTL, so a legal change of its timing would make them fail.
 - Global routing leaves tracks over capacity on edges that keep free tracks: 221 in release 1.0, 192 of them on M6 over two abutting data banks (run R11), 432 in release 1.1, most over the same banks and the west image store column (runs R13 and R14), and 1,292 in release 1.3 (run R22). Detailed routing is clean in all three.
-- Release 1.1's scan chains keep release 1.0's lengths and inverted ends, but their flops follow the compact placement, so test patterns differ between the releases.
+- Release 1.1's scan chains keep release 1.0's lengths, but their flops follow the compact placement, so test patterns differ between the releases.
 - The pipeline liveness run proves the property only for a prefetch that comes with the first bind and an invalidate that comes with the third bind at the latest (models document, Liveness run).
 - Sign-off reads the compact core as 235.6 um wide, from its rows, because no row reaches the east image store column at the core edge; the floorplan check takes the 246.132 um core of the settings.
 - Release 1.2's setup at TT is 0.6 ps below release 1.1's, on a path of release 1.1 whose neighbouring wires were extracted again (run R17).
