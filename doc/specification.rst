@@ -226,7 +226,7 @@ A probe that finds no copy and no entry that it may join takes a free entry and 
 No probe takes the last free entry, a bind's no more than a prefetch's, so the in-order lookup always finds an entry when it needs one.
 A bind held by an invalidate of its handle does not probe.
 A probe may join a marked entry only if its bind is older than the invalidate that marked it.
-A prefetch is dropped when it hits, matches an entry, finds the prefetch enable off, or would take the last free entry.
+A prefetch is dropped when it hits, matches an entry, finds the prefetch enable off, or would take the last free entry, and in release 1.5 also when an invalidate of its handle overtakes it (see Invalidates).
 
 In-order lookup.
 Binds are looked up in acceptance order, one at a time, at E1 and E2.
@@ -258,6 +258,9 @@ Invalidates.
 The scoreboard holds an invalidate with the set of older binds of its handle that have not yet read.
 When that set is empty the invalidate clears the handle's valid bit and releases the younger binds of that handle.
 At acceptance it marks every miss entry in flight for its handle.
+A request accepted before the invalidate can still take an entry after that mark, from the request register, the query register, the compare or the registered allocation.
+So a prefetch of the handle that is in the request register, the query register or the compare when the mark is made is dropped there, and an entry is marked as it is taken when it is taken at the mark's edge, or later for a bind older than a held invalidate of its handle, with the binds older than the invalidate as its joiners.
+Releases 1.0 to 1.4 leave those entries unmarked, so they can install the fill of a prefetch accepted before the invalidate.
 A marked fill is installed only if a bind older than the invalidate waits for it, and is otherwise discarded.
 A marked fill already being installed with no such waiter is stopped before its tag is written, and its valid bit stays clear.
 
@@ -317,9 +320,16 @@ Unit u owns a ring of 64 positions, 32 in each half.
 Its k-th write in half h, position p = 32h + k, goes to macro (p + u) mod 8 at row 32h + 4u + k div 8.
 The writes of one cycle to one unit land in distinct macros.
 Writes of two units can meet in one macro, so each macro has a write queue of max(4, ``LANES``) entries.
-The drain's engine u reads its next write as soon as that write has left its queue, one a cycle while it holds a credit, and a per-macro arbiter settles collisions, lower unit first.
+The drain's engine u reads its next write as soon as that write has left its queue, one a cycle while it holds a credit, and a per-macro arbiter settles collisions.
 The expander stalls only when a queue that it needs is full or a unit's ring is full.
 A unit reaches one macro at most once in eight writes and a queue writes its macro in every cycle in which it holds a write, so at six lanes no queue of six entries can fill, as the write queue search of the protocol models document shows, and only a full ring stalls the expander.
+
+The arbiter grants each macro to the engine that read at the last edge, and among the others to the lowest unit.
+Engines that read at the last edge all step to their next macro, so they never meet, and an engine that keeps reading drives its unit bus in every cycle.
+An engine that starts waits until no such engine takes its macro, at most seven cycles.
+It starts only after its ring has run empty or its write has waited for a credit, and under the rate's condition every unit holds a credit, so a unit loses bus cycles only while it is ahead of its writes.
+A write that leaves its queue can be read at the next edge, and a write held for a credit leaves at the edge at which the next read issues, so nothing else delays a unit that is behind.
+Releases 1.0 to 1.4 grant the lowest unit, so a unit whose bus must be busy in nearly every cycle loses reads that it never makes up, and they miss the rate for full blocks that load one unit heavily.
 
 The whole-half swap of the plan was built and measured first.
 It waits for the slowest unit while the other units' writes pile up in the fill half, and it missed the rate of ceil(64 / ``LANES``) cycles per bind.
