@@ -48,15 +48,28 @@ ifeq ($(STATUS_RELEASE),1)
 OWN_CHECKS += own-status-cases own-status-cases-bad
 endif
 
-STATUS_CASE_ARGS ?=
+# A release with more patches moves the cases onto its patched sources first (STATUS_CASE_SOURCES).
+STATUS_CASE_ARGS    ?=
+STATUS_CASE_SOURCES ?=
+STATUS_CASES         = $(if $(STATUS_CASE_SOURCES),$(OWN)/cases/status_fields,tests/cases/status_fields)
+STATUS_CASES_BAD     = $(if $(STATUS_CASE_SOURCES),$(OWN)/cases/status_fields_bad,tests/cases/status_fields_bad)
+
+# $(1) folder of the cases
+define status_cases_move
+	$(if $(STATUS_CASE_SOURCES),python3 scripts/rebase_cases.py --cases tests/cases/$(notdir $(1)) \
+	  --sources $(STATUS_CASE_SOURCES) --out $(1))
+endef
 
 own-status-cases:
-	python3 scripts/check_status_cases.py --threads $(OWN_THREADS) --out $(OWN)/status_cases $(STATUS_CASE_ARGS)
+	$(call status_cases_move,$(STATUS_CASES))
+	python3 scripts/check_status_cases.py --threads $(OWN_THREADS) --cases $(STATUS_CASES) --out $(OWN)/status_cases \
+	  $(STATUS_CASE_ARGS)
 
 own-status-cases-bad:
+	$(call status_cases_move,$(STATUS_CASES_BAD))
 	$(call own_expect_failure,python3 scripts/check_status_cases.py --threads $(OWN_THREADS) \
-	  --cases tests/cases/status_fields_bad --out $(OWN)/status_cases_bad $(STATUS_CASE_ARGS),$(OWN)/status_cases_bad/check.log,\
-	  tests/cases/status_fields_bad/expected.txt)
+	  --cases $(STATUS_CASES_BAD) --out $(OWN)/status_cases_bad $(STATUS_CASE_ARGS),$(OWN)/status_cases_bad/check.log,\
+	  $(STATUS_CASES_BAD)/expected.txt)
 
 # Release 1.1's final database under the ECO, and its placed DEF for the floorplan check's bad case
 ifeq ($(STATUS_RELEASE),1)
@@ -129,6 +142,7 @@ endif
 # The function, constraints and bench are release 1.3's, patched into build/spare. The spares are added by a stage
 # on release 1.3's final database, which is built first. Each target runs on release 1.4 as spare-TARGET.
 SPARE_DIR     = build/spare
+SPARE_BASE    = fast
 SPARE_APPLY   = python3 scripts/apply_eco.py --out $(SPARE_DIR) $(foreach patch,$(FAST_PATCHES),--patch $(patch)) \
                 --plusargs eco/status_plusargs.txt $(FAST_CLOCK) --flow-config flow/spare/config.mk \
                 --sdc constraints/psc_fast_func.sdc
@@ -159,13 +173,13 @@ ifeq ($(SPARE_RELEASE),1)
 SPARE_SETTINGS = SPARE_RELEASE FLOW_BUILD LAYOUT_CONFIG LAYOUT_FILES SYNTH_SOURCES FUNC_SDC SHIFT_SDC CORE_PERIOD_PS \
                  ECO_SOURCE ECO_SCRIPT BENCH_DESIGN BENCH_BUILD OWN_RTL OWN VIEWS_OWN SIGNOFF_CONFIG SIGNOFF_OUT \
                  OWN_UTILIZATION_PCT HANDOFF FLOORPLAN_CONFIG OWN_SYNTH OWN_CHAINS OWN_PLACED OWN_DEF STATUS_CASE_ARGS \
-                 LAYOUT_TARGETS
+                 LAYOUT_TARGETS SPARE_DIR SPARE_BASE STATUS_CASE_SOURCES
 
 $(ECO_SOURCE)/6_final.odb: FORCE
 	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(SPARE_SETTINGS),-u $(setting)) \
-	  $(MAKE) --no-print-directory fast-place fast-eco FLOW_THREADS=$(FLOW_THREADS)
+	  $(MAKE) --no-print-directory $(SPARE_BASE)-place $(SPARE_BASE)-eco FLOW_THREADS=$(FLOW_THREADS)
 
-# Cluster places from release 1.3's logic
+# Cluster places from the logic of the layout under the spares
 export SPARE_PLAN    = $(abspath flow/spare/plan.txt)
 export SPARE_TARGETS = $(abspath $(SPARE_DIR)/spare_targets.txt)
 
@@ -194,3 +208,76 @@ spare-cluster-picture: spare-patch
 	  PICTURE_WIDTH=1200 PICTURE_VIEW=picture_spare_view.tcl QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(SPARE_DIR)/cluster_picture.log 2>&1 || { tail -20 $(SPARE_DIR)/cluster_picture.log; exit 1; }
 	@test -f $(SPARE_PICTURE)
+
+# Release 1.5, the repaired function
+# Release 1.3's function with two faults repaired: the drain keeps each macro for the unit that read at the last edge,
+# so full blocks bound in turn keep one bind every 11 cycles, and a prefetch that an invalidate of its handle overtakes
+# is dropped, or its fetch marked. The repair's patches follow the status patches on copies in build/fix-base, which
+# is synthesized and laid out anew for 833 ps as release 1.3 is. Release 1.4's spare stage then adds the spare
+# clusters in build/fix. Each target runs on the layout under the spares as fixbase-TARGET, and on release 1.5 as
+# fix-TARGET.
+FIXBASE_DIR   = build/fix-base
+FIX_DIR       = build/fix
+FIX_PATCHES   = $(STATUS_PATCHES) eco/fix_rtl.patch eco/fix_tb.patch
+FIX_CASE_ARGS = --eco-arg=$(FAST_CLOCK) --eco-arg=--patch --eco-arg=eco/fix_rtl.patch --eco-arg=--patch --eco-arg=eco/fix_tb.patch
+
+# $(1) folder of the patched copies
+fix_apply = python3 scripts/apply_eco.py --out $(1) $(foreach patch,$(FIX_PATCHES),--patch $(patch)) \
+            --plusargs eco/status_plusargs.txt $(FAST_CLOCK) --flow-config flow/fix/config.mk \
+            --sdc constraints/psc_fast_func.sdc
+
+FIXBASE = FAST_RELEASE=1 FLOW_BUILD=$(FIXBASE_DIR) LAYOUT_CONFIG=flow/fix/config.mk SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) \
+          LAYOUT_FILES="flow/compact/pins.tcl flow/compact/pins.txt" SYNTH_SOURCES="$(addprefix $(FIXBASE_DIR)/,$(SYNTH_SOURCES))" \
+          FUNC_SDC=constraints/psc_fast_func.sdc SHIFT_SDC=constraints/psc_fast_shift.sdc CORE_PERIOD_PS=833 \
+          BENCH_DESIGN=$(FIXBASE_DIR)/design.json BENCH_BUILD=$(FIXBASE_DIR)/sim OWN_RTL=$(FIXBASE_DIR)/rtl \
+          OWN=build/own-fix-base VIEWS_OWN=build/views-fix-base SIGNOFF_CONFIG=signoff/psc_fix.toml \
+          SIGNOFF_OUT=build/signoff-fix-base OWN_UTILIZATION_PCT=$(FIX_UTILIZATION_PCT) HANDOFF=build/handoff-fix-base \
+          FLOORPLAN_CONFIG=flow/fix/config.mk STATUS_CASE_ARGS="$(FIX_CASE_ARGS)" LAYOUT_TARGETS="place eco"
+
+FIX = SPARE_RELEASE=1 SPARE_DIR=$(FIX_DIR) SPARE_BASE=fixbase FLOW_BUILD=$(FIX_DIR) LAYOUT_CONFIG=flow/fix/config.mk \
+      LAYOUT_FILES="flow/compact/pins.tcl flow/compact/pins.txt flow/spare/plan.txt scripts/plan_spares.py" \
+      SYNTH_SOURCES="$(addprefix $(FIXBASE_DIR)/,$(SYNTH_SOURCES))" \
+      FUNC_SDC=constraints/psc_fast_func.sdc SHIFT_SDC=constraints/psc_fast_shift.sdc CORE_PERIOD_PS=833 \
+      ECO_SOURCE=$(FIXBASE_DIR)/results/asap7/psc/eco ECO_SCRIPT=flow/spare_eco.tcl \
+      BENCH_DESIGN=$(FIX_DIR)/design.json BENCH_BUILD=$(FIX_DIR)/sim OWN_RTL=$(FIX_DIR)/rtl \
+      OWN=build/own-fix VIEWS_OWN=build/views-fix SIGNOFF_CONFIG=signoff/psc_fix.toml SIGNOFF_OUT=build/signoff-fix \
+      OWN_UTILIZATION_PCT=$(FIX_UTILIZATION_PCT) HANDOFF=handoff/psc-fix FLOORPLAN_CONFIG=flow/fix/config.mk \
+      OWN_SYNTH=$(FIXBASE_DIR)/synth/psc.v OWN_CHAINS=$(FIXBASE_DIR)/reports/asap7/psc/base/scan_chains.txt \
+      OWN_PLACED=$(FIXBASE_DIR)/results/asap7/psc/base/3_place.odb OWN_DEF=$(FIXBASE_DIR)/psc_placed.def \
+      STATUS_CASE_ARGS="$(FIX_CASE_ARGS)" STATUS_CASE_SOURCES=$(FIX_DIR) \
+      LAYOUT_TARGETS="gds views picture insertion power list-spares fix-reference"
+
+# The utilization of the compact core that release 1.5's netlist fills, as its floorplan settings give it
+FIX_UTILIZATION_PCT = $(shell sed -n 's/^export OUTLINE_UTILIZATION *= *//p' flow/fix/config.mk)
+
+fixbase-patch:
+	$(call fix_apply,$(FIXBASE_DIR))
+
+fixbase-%: fixbase-patch
+	$(MAKE) --no-print-directory $* $(FIXBASE)
+
+fix-patch:
+	$(call fix_apply,$(FIX_DIR))
+
+fix-%: fix-patch
+	$(MAKE) --no-print-directory $* $(FIX)
+
+# Release 1.4's final DEF, against which release 1.5's ports, pin order and outline are frozen
+ifeq ($(SPARE_BASE),fixbase)
+fix-reference:
+	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(SPARE_SETTINGS),-u $(setting)) \
+	  $(MAKE) --no-print-directory spare-eco FLOW_THREADS=$(FLOW_THREADS)
+endif
+
+# Random streams of full blocks in turn, 180 of them in three runs, outside CI and sign-off
+# The stream check must pass on release 1.5 and fail on its patched sources without the repair of the drain.
+TURN_STRESS = python3 scripts/apply_eco.py --plusargs tests/cases/turn_stress/plusargs.txt $(FAST_CLOCK)
+TURN_STRESS_PATCHES = eco/fix_tb.patch tests/cases/turn_stress/turn_stress.patch
+
+turn-stress:
+	$(TURN_STRESS) --out build/turn-stress $(foreach patch,$(STATUS_PATCHES) eco/fix_rtl.patch $(TURN_STRESS_PATCHES),--patch $(patch))
+	BENCH_DESIGN=build/turn-stress/design.json BENCH_BUILD=build/turn-stress/sim python3 scripts/run_bench.py
+
+turn-stress-bad:
+	$(TURN_STRESS) --out build/turn-stress-bad $(foreach patch,$(STATUS_PATCHES) $(TURN_STRESS_PATCHES),--patch $(patch))
+	! BENCH_DESIGN=build/turn-stress-bad/design.json BENCH_BUILD=build/turn-stress-bad/sim python3 scripts/run_bench.py

@@ -39,14 +39,17 @@ step() {
   count "$1"
 }
 
-# Sources: lock, design, testbench, coverage and mutants of release 1.0 and of release 1.2's patched copies,
-# beside the layout steps
+# Sources: lock, design, testbench, coverage and mutants of release 1.0 and of the patched copies of releases 1.2
+# and 1.5, beside the layout steps
 echo "CI: function: make signoff-function, in the background"
 run function make signoff-function FLOW_THREADS=6 &
 function_job=$!
 echo "CI: status-function: make status-signoff-function, in the background"
 run status-function make status-signoff-function FLOW_THREADS=6 &
 status_function_job=$!
+echo "CI: fix-function: make fix-signoff-function, in the background"
+run fix-function make fix-signoff-function FLOW_THREADS=6 &
+fix_function_job=$!
 
 # Hit latency of the RTL, and its check on the bad case
 step latency make own-hit-latency own-hit-latency-bad
@@ -74,10 +77,21 @@ step fast-early make fast-signoff-early
 step spare-layout make spare-eco
 step spare-check make spare-own-spares spare-own-spares-bad
 
+# Release 1.5: the repaired function synthesized for 833 ps and placed, with the flow's own checks, then routed with
+# the spares inserted and checked
+step fix-place make fixbase-place
+step fix-floorplan make fixbase-check-floorplan
+step fix-equivalence make fixbase-equiv
+step fix-early make fixbase-signoff-early
+step fix-layout make fix-eco
+step fix-check make fix-own-spares fix-own-spares-bad
+
 wait $function_job
 count function
 wait $status_function_job
 count status-function
+wait $fix_function_job
+count fix-function
 
 echo "CI: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
