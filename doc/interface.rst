@@ -181,9 +181,9 @@ The first write of a hit into an idle block is driven on its unit bus from the t
 With ``LANES`` = 6, back-to-back hit binds of full blocks sustain one bind every 11 cycles, given that no unit receives more than 11 writes from one block and every unit returns each credit within two cycles of taking its write (within N - 2 cycles for a credit limit of N).
 
 A prefetch asks for a block to be fetched into the cache without expansion.
-It is a hint, and it is dropped only when its handle is cached or being fetched, when it is accepted while the prefetch enable is off, when taking a miss entry would leave none free, or when an invalidate of its handle is accepted after it and before it has taken a miss entry.
-A prefetch that already holds its miss entry when such an invalidate is accepted is not dropped, and its fetch is marked like any fetch in flight (see `Ordering rules`_).
-The last drop case holds from release 1.5. Releases 1.0 to 1.4 can install the fill of a prefetch accepted up to three cycles before such an invalidate, so that a later bind of its handle hits.
+It is a hint, and it is dropped only when its handle is cached or being fetched, when it is accepted while the prefetch enable is off, when taking a miss entry would leave none free, or when an invalidate of its handle is accepted after it before its fetch has begun.
+Otherwise that invalidate marks its fetch like any fetch in flight (see `Ordering rules`_), so the AXI read of such a prefetch may or may not be issued, but its fill is never installed.
+This holds from release 1.5. Releases 1.0 to 1.4 can install the fill of a prefetch accepted up to three cycles before such an invalidate, so that a later bind of its handle hits.
 
 An invalidate removes the cached copy of its handle.
 It takes effect once every bind accepted before it that uses that handle has read its block.

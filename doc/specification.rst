@@ -327,8 +327,8 @@ A unit reaches one macro at most once in eight writes and a queue writes its mac
 The arbiter grants each macro to the engine that read at the last edge, and among the others to the lowest unit.
 Engines that read at the last edge all step to their next macro, so they never meet, and an engine that keeps reading drives its unit bus in every cycle.
 An engine that starts waits until no such engine takes its macro, at most seven cycles.
-It starts only after its ring has run empty or its write has waited for a credit, and under the rate's condition every unit holds a credit, so a unit loses bus cycles only while it is ahead of its writes.
-A write that leaves its queue can be read at the next edge, and a write held for a credit leaves at the edge at which the next read issues, so nothing else delays a unit that is behind.
+An engine stops reading when its write waits for a credit, which never happens under the rate's condition, and when its next write is not yet readable in its macro, which happens only when the unit has caught up with its writes.
+A unit therefore loses bus cycles only after it has caught up, and each loss adds to a backlog that the unit then keeps reading from, without stopping, while its 64-position ring holds it.
 Releases 1.0 to 1.4 grant the lowest unit, so a unit whose bus must be busy in nearly every cycle loses reads that it never makes up, and they miss the rate for full blocks that load one unit heavily.
 
 The whole-half swap of the plan was built and measured first.
