@@ -173,7 +173,7 @@ ifeq ($(SPARE_RELEASE),1)
 SPARE_SETTINGS = SPARE_RELEASE FLOW_BUILD LAYOUT_CONFIG LAYOUT_FILES SYNTH_SOURCES FUNC_SDC SHIFT_SDC CORE_PERIOD_PS \
                  ECO_SOURCE ECO_SCRIPT BENCH_DESIGN BENCH_BUILD OWN_RTL OWN VIEWS_OWN SIGNOFF_CONFIG SIGNOFF_OUT \
                  OWN_UTILIZATION_PCT HANDOFF FLOORPLAN_CONFIG OWN_SYNTH OWN_CHAINS OWN_PLACED OWN_DEF STATUS_CASE_ARGS \
-                 LAYOUT_TARGETS SPARE_DIR SPARE_BASE STATUS_CASE_SOURCES
+                 LAYOUT_TARGETS SPARE_DIR SPARE_BASE STATUS_CASE_SOURCES SPARE_BAD_EXPECTED
 
 $(ECO_SOURCE)/6_final.odb: FORCE
 	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(SPARE_SETTINGS),-u $(setting)) \
@@ -245,6 +245,7 @@ FIX = SPARE_RELEASE=1 SPARE_DIR=$(FIX_DIR) SPARE_BASE=fixbase FLOW_BUILD=$(FIX_D
       OWN_SYNTH=$(FIXBASE_DIR)/synth/psc.v OWN_CHAINS=$(FIXBASE_DIR)/reports/asap7/psc/base/scan_chains.txt \
       OWN_PLACED=$(FIXBASE_DIR)/results/asap7/psc/base/3_place.odb OWN_DEF=$(FIXBASE_DIR)/psc_placed.def \
       STATUS_CASE_ARGS="$(FIX_CASE_ARGS)" STATUS_CASE_SOURCES=$(FIX_DIR) \
+      SPARE_BAD_EXPECTED=tests/cases/spares_bad/expected_fix.txt \
       LAYOUT_TARGETS="gds views picture insertion power list-spares fix-reference"
 
 # The utilization of the compact core that release 1.5's netlist fills, as its floorplan settings give it

@@ -19,10 +19,12 @@ own-spares:
 	$(call spare_check,$(SPARE_DEF),$(OWN)/spares/spares.rpt)
 
 # The bad input is the final DEF without cluster 00. The copy is removed afterwards, because it is as large as the
-# layout.
+# layout. Which unit then loses its reach depends on the layout, so each layout names its own expected failures.
+SPARE_BAD_EXPECTED ?= tests/cases/spares_bad/expected.txt
+
 own-spares-bad:
 	@mkdir -p $(OWN)/spares_bad
 	python3 tests/cases/spares_bad/make_bad_case.py --def $(SPARE_DEF) --out $(OWN)/spares_bad/psc.def
 	$(call own_expect_failure,$(call spare_check,$(OWN)/spares_bad/psc.def,$(OWN)/spares_bad/spares.rpt),\
-	  $(OWN)/spares_bad/check.log,tests/cases/spares_bad/expected.txt)
+	  $(OWN)/spares_bad/check.log,$(SPARE_BAD_EXPECTED))
 	rm -f $(OWN)/spares_bad/psc.def

@@ -855,3 +855,7 @@ The final report then extracts the parasitics again, and timing repair runs only
 The own spare check reads the final DEF and the plan, and fails unless every cluster holds the planned kinds and counts, every unit's reach is within the bound for every kind, every spare input is on its cluster's tie net, every spare output is open, no spare is in a scan chain and every spare sits on free sites outside the macros' halos and the blockages.
 Sign-off's goals for ``psc-spare`` are no moved cell, 8.7 ps of hold at FF, and setup at SS no more than 2 ps below release 1.3's +29.4 ps.
 Its frozen check lists the spares as exceptions, because the clock tree item counts every added flop, although the spare flops sit on no clock net.
+
+Release 1.5 places the same plan by the same stage on its own final database, with the cluster places taken from its own logic.
+Its worst reach is 25.97 um (``u_scoreboard`` to a hold delay cell), and its clusters add the same 1,008 cells (run R28).
+Its bad case, the layout without cluster 00, fails the counts but leaves every unit within reach, so it has its own list of expected failures.
