@@ -18,9 +18,10 @@ SOURCE_pipeline-liveness := $(BUILD)/pipeline-liveness.m
 
 .PHONY: all $(MODELS) pipeline-liveness counterexamples clean
 
-all: $(MODELS:%=$(BUILD)/%.status) $(BUILD)/queue.status
-	@echo "models: $$(cat $^ | grep -c PASS) passed, $$(cat $^ | grep -c FAIL) failed"
-	@! grep -q FAIL $^
+# The pipeline with the mark of releases 1.0 to 1.4 must give its counterexample.
+all: $(MODELS:%=$(BUILD)/%.status) $(BUILD)/queue.status $(BUILD)/variants/overtaken-unmarked.status
+	@echo "models: $$(cat $^ | grep -c 'PASS\|REPRODUCED') passed, $$(cat $^ | grep -c 'FAIL\|MISSING') failed"
+	@! grep -q 'FAIL\|MISSING' $^
 
 $(MODELS) pipeline-liveness: %: $(BUILD)/%.status
 	@! grep -q FAIL $<
@@ -95,9 +96,11 @@ $(BUILD)/queue.status: $(BUILD)/queue FORCE
 # Rules as first written, each expected to give its counterexample
 # The pipeline's first five variants start from the first specification's waits (WAITS), where an entry is free at the
 # edge at which it ends, and undo one rule each. release-at-finish keeps the RTL's tag write, which may meet a lookup's
-# compare, but frees the entry at that edge.
+# compare, but frees the entry at that edge. overtaken-unmarked is the mark of releases 1.0 to 1.4, and the default run
+# checks it too.
 VARIANTS := probe-when-held hold-for-any-waiter discard-in-compare \
-            start-in-compare finish-in-compare finish-ignores-mark free-in-probe-compare release-at-finish
+            start-in-compare finish-in-compare finish-ignores-mark free-in-probe-compare release-at-finish \
+            overtaken-unmarked
 
 WAITS := s/^  RELEASE_AT_RETIRE: true;/  RELEASE_AT_RETIRE: false;/; \
          s/^  START_WAITS_FOR_ADDRESS: false;/  START_WAITS_FOR_ADDRESS: true;/; \
@@ -137,6 +140,10 @@ release-at-finish_MODEL := pipeline
 release-at-finish_EDIT := s/^  RELEASE_AT_RETIRE: true;/  RELEASE_AT_RETIRE: false;/; s/^  DISCARD_WAITS_FOR_COMPARE: false;/  DISCARD_WAITS_FOR_COMPARE: true;/; s/^  FREE_WAITS_FOR_PROBE: false;/  FREE_WAITS_FOR_PROBE: true;/
 release-at-finish_EXPECT := a waiting bind names a busy entry
 
+overtaken-unmarked_MODEL := pipeline
+overtaken-unmarked_EDIT := s/^  MARK_AT_TAKE: true;/  MARK_AT_TAKE: false;/
+overtaken-unmarked_EXPECT := a bind younger than the invalidate never hits or joins
+
 counterexamples: $(VARIANTS:%=$(BUILD)/variants/%.status) $(BUILD)/variants/queue-depth-5.status
 	@echo "counterexamples: $$(cat $^ | grep -c REPRODUCED) reproduced, $$(cat $^ | grep -c MISSING) missing"
 	@! grep -q MISSING $^
@@ -156,8 +163,9 @@ $(BUILD)/variants/%.status: FORCE
 	@start=$$(date +%s); \
 	timeout $(LIMIT) $(BUILD)/variants/$* > $(BUILD)/variants/$*.log 2>&1; \
 	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(BUILD)/variants/$*.log | tail -1); \
 	if grep -A2 'error trace for the error' $(BUILD)/variants/$*.log | grep -q '$($*_EXPECT)'; then \
-	  echo "variant $*: REPRODUCED ($($*_EXPECT) in $$seconds s, trace in $(BUILD)/variants/$*.log)" | tee $@; \
+	  echo "variant $*: REPRODUCED, failed as expected ($($*_EXPECT), $$states in $$seconds s, trace in $(BUILD)/variants/$*.log)" | tee $@; \
 	else \
 	  echo "variant $*: MISSING (expected: $($*_EXPECT))" | tee $@; \
 	fi

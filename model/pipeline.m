@@ -23,6 +23,10 @@ const
   FINISH_CHECKS_MARK: true;
   FREE_WAITS_FOR_PROBE: false;
 
+  -- Release 1.5. False gives the rule of releases 1.0 to 1.4, in which a request accepted before an invalidate can
+  -- take its entry after the mark and leave it unmarked.
+  MARK_AT_TAKE: true;
+
 type
   Handle: scalarset(HANDLES);
   Way: 0..WAYS-1;
@@ -66,11 +70,14 @@ type
   EntryState: enum { E_FREE, E_FETCH, E_RETURNED, E_INSTALL, E_RETIRE };
   EntryKind: enum { K_PROBE, K_PREFETCH, K_BIND };
 
+  -- epoch is the handle's epoch when the prefetch or bind was accepted, and sentVersion its memory version when the
+  -- read address went out. They differ for a request that an invalidate overtook.
   MissEntry: record
     state: EntryState;
     kind: EntryKind;
     handle: Handle;
     epoch: Epoch;
+    sentVersion: Epoch;
     marked: boolean;
     waiting: boolean;
     waiter: BindId;
@@ -98,6 +105,7 @@ type
   PrefetchRegister: record
     pending: boolean;
     handle: Handle;
+    epoch: Epoch;
   end;
 
   ProbeRegister: record
@@ -105,6 +113,7 @@ type
     prefetch: boolean;
     bind: BindId;
     handle: Handle;
+    epoch: Epoch;
     sample: array [Way] of Sample;
   end;
 
@@ -121,6 +130,7 @@ type
     state: InvState;
     handle: Handle;
     before: BindCount;
+    marking: boolean;
   end;
 
   -- Requests presented for the next clock edge
@@ -217,6 +227,12 @@ end;
 function HeldByInvalidate(b: BindId; h: Handle): boolean;
 begin
   return now.inv.state = I_HELD & now.inv.handle = h & b >= now.inv.before;
+end;
+
+-- A request accepted before the invalidate that reaches no entry by the mark's edge
+function Overtaken(h: Handle; requested: Epoch): boolean;
+begin
+  return now.inv.marking & now.inv.handle = h & requested < now.epoch[h];
 end;
 
 function Installing(): boolean;
@@ -425,7 +441,8 @@ begin
   n.aligner.pair := 0;
 end;
 
-procedure Allocate(var n: Block; kind: EntryKind; h: Handle; linking: boolean; waiting: boolean; b: BindId);
+procedure Allocate(var n: Block; kind: EntryKind; h: Handle; requested: Epoch;
+                   linking: boolean; waiting: boolean; b: BindId);
 var done: boolean;
 begin
   done := false;
@@ -435,8 +452,11 @@ begin
       n.entries[e].state := E_FETCH;
       n.entries[e].kind := kind;
       n.entries[e].handle := h;
-      n.entries[e].epoch := n.epoch[h];
-      n.entries[e].marked := false;
+      n.entries[e].epoch := requested;
+      n.entries[e].sentVersion := n.epoch[h];
+      -- mark an entry taken at the mark's edge, or later for a bind older than the held invalidate
+      n.entries[e].marked := MARK_AT_TAKE & now.inv.state = I_HELD & now.inv.handle = h
+                             & (now.inv.marking | (kind != K_PREFETCH & b < now.inv.before));
       n.entries[e].waiting := waiting;
       if waiting then
         n.entries[e].waiter := b;
@@ -455,7 +475,9 @@ procedure SampleProbe(var n: Block; prefetch: boolean; b: BindId; h: Handle);
 begin
   n.probe.valid := true;
   n.probe.prefetch := prefetch;
-  if !prefetch then
+  if prefetch then
+    n.probe.epoch := now.prefetchProbe.epoch;
+  else
     n.probe.bind := b;
   end;
   n.probe.handle := h;
@@ -602,7 +624,7 @@ begin
         if FreeEntries() = 0 then
           error "lookup finds no free miss entry";
         end;
-        Allocate(n, K_BIND, h, true, true, b);
+        Allocate(n, K_BIND, h, now.binds[b].epoch, true, true, b);
         allocated := true;
       end;
     end;
@@ -654,8 +676,9 @@ begin
     h := now.probe.handle;
     if (exists x: Way do SampleHits(now.probe.sample[x], x, h) end) then
     elsif now.probe.prefetch then
-      if !AnyEntryFor(h) & FreeEntries() >= 2 & !allocated then
-        Allocate(n, K_PREFETCH, h, false, false, 0);
+      if !AnyEntryFor(h) & FreeEntries() >= 2 & !allocated
+         & !(MARK_AT_TAKE & Overtaken(h, now.probe.epoch)) then
+        Allocate(n, K_PREFETCH, h, now.probe.epoch, false, false, 0);
         allocated := true;
       end;
     elsif now.binds[now.probe.bind].state = B_QUEUED | now.binds[now.probe.bind].state = B_LOOKUP then
@@ -670,7 +693,7 @@ begin
         end;
       end;
       if !joined & FreeEntries() >= 2 & !allocated then
-        Allocate(n, K_PROBE, h, true, false, b);
+        Allocate(n, K_PROBE, h, now.binds[b].epoch, true, false, b);
         allocated := true;
       end;
     end;
@@ -739,9 +762,9 @@ begin
     end;
   end;
 
-  -- let a held invalidate take effect once its older binds have read
+  -- let a held invalidate take effect once it has marked and its older binds have read
   portTaken := finishing | now.lookup.stage = L_ADDRESS;
-  removing := !portTaken & now.inv.state = I_HELD
+  removing := !portTaken & now.inv.state = I_HELD & !now.inv.marking
      & (forall x: BindId do
           x >= now.inv.before | now.binds[x].state = B_DONE
           | now.binds[x].handle != now.inv.handle
@@ -760,10 +783,15 @@ begin
     portTaken := true;
   end;
 
-  -- give the rest of the tag port to the prefetch probe, then the oldest bind probe
+  -- drop a prefetch that the mark overtakes, else give the rest of the tag port to the prefetch probe, then the oldest
+  -- bind probe
   undefine n.probe;
   n.probe.valid := false;
-  if !portTaken & now.prefetchProbe.pending then
+  if MARK_AT_TAKE & now.prefetchProbe.pending
+     & Overtaken(now.prefetchProbe.handle, now.prefetchProbe.epoch) then
+    undefine n.prefetchProbe;
+    n.prefetchProbe.pending := false;
+  elsif !portTaken & now.prefetchProbe.pending then
     SampleProbe(n, true, 0, now.prefetchProbe.handle);
     undefine n.prefetchProbe;
     n.prefetchProbe.pending := false;
@@ -781,6 +809,19 @@ begin
   end;
 end;
 
+-- The mark, one edge after the invalidate's acceptance
+
+-- An entry taken at this edge is not live yet, so the mark misses it. Only release 1.5 marks it, in Allocate.
+procedure Mark(var n: Block);
+begin
+  for e: Entry do
+    if Live(now.entries[e].state) & now.entries[e].handle = now.inv.handle then
+      n.entries[e].marked := true;
+    end;
+  end;
+  n.inv.marking := false;
+end;
+
 -- Requests accepted at the clock edge, invalidate first, then bind, then prefetch
 
 procedure AcceptInvalidate(var n: Block; h: Handle);
@@ -788,12 +829,8 @@ begin
   n.inv.state := I_HELD;
   n.inv.handle := h;
   n.inv.before := now.accepted;
+  n.inv.marking := true;
   n.epoch[h] := 1;
-  for e: Entry do
-    if Live(now.entries[e].state) & now.entries[e].handle = h then
-      n.entries[e].marked := true;
-    end;
-  end;
 end;
 
 -- A bind held by an invalidate of its handle does not probe.
@@ -816,6 +853,7 @@ begin
   n.prefetchesLeft := now.prefetchesLeft - 1;
   n.prefetchProbe.pending := true;
   n.prefetchProbe.handle := h;
+  n.prefetchProbe.epoch := n.epoch[h];
 end;
 
 -- Unused environment choices take one value, to avoid duplicate successors.
@@ -825,7 +863,7 @@ begin
   return (!take | now.aligner.valid)
        & (!slow | now.installing)
        & (!fillOn | (now.entries[fe].state = E_FETCH
-                     & version >= now.entries[fe].epoch
+                     & version >= now.entries[fe].sentVersion
                      & version <= now.epoch[now.entries[fe].handle]))
        & VictimChoice(victim);
 end;
@@ -860,6 +898,9 @@ begin
   undefine n.request;
   n.request.latched := false;
   idle := !now.request.latched & !fillOn & take = now.aligner.valid & !slow;
+  if now.inv.marking then
+    Mark(n);
+  end;
   if now.request.latched & now.request.inv then
     AcceptInvalidate(n, now.request.invHandle);
   end;
@@ -898,6 +939,7 @@ begin
   now.accepted := 0;
   now.prefetchesLeft := PREFETCHES;
   now.inv.state := I_FREE;
+  now.inv.marking := false;
   for w: Way do
     now.ways[w].valid := false;
     now.ways[w].written := false;
@@ -1047,6 +1089,18 @@ invariant "every link names a busy entry of the bind's handle"
        & now.entries[now.binds[b].link].handle = now.binds[b].handle)
   end;
 
+invariant "a bind younger than the invalidate never hits or joins a copy requested before it"
+  forall b: BindId do
+    (now.binds[b].state != B_WAIT
+     | forall e: Entry do
+         now.entries[e].state = E_FREE | !now.entries[e].waiting | now.entries[e].waiter != b
+         | now.entries[e].epoch >= now.binds[b].epoch
+       end)
+    & (now.binds[b].state != B_HIT | isundefined(now.binds[b].way)
+       | isundefined(now.ways[now.binds[b].way].data.epoch)
+       | now.ways[now.binds[b].way].data.epoch >= now.binds[b].epoch)
+  end;
+
 -- Situations the run must reach
 
 cover "both miss entries are busy"
@@ -1107,6 +1161,10 @@ cover "a bind looks up again after its entry retires"
 
 cover "a prefetch waits for the tag port"
   now.prefetchProbe.pending & now.lookup.stage = L_ADDRESS;
+
+cover "the mark overtakes a prefetch of its handle"
+  (now.prefetchProbe.pending & Overtaken(now.prefetchProbe.handle, now.prefetchProbe.epoch))
+  | (now.probe.valid & now.probe.prefetch & Overtaken(now.probe.handle, now.probe.epoch));
 
 cover "an older bind reads its handle while the invalidate is held"
   now.aligner.valid & !now.aligner.empty & now.inv.state = I_HELD
