@@ -2,7 +2,7 @@ Design review
 =============
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
-DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, E-n from the review of the status register ECO of release 1.2, F-n from the review of the 1.2 GHz grade's budgets and layout plan for release 1.3, S-n from the review of the spare cell plan for release 1.4, and P-n from the project's own work.
+DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, E-n from the review of the status register ECO of release 1.2, F-n from the review of the 1.2 GHz grade's budgets and layout plan for release 1.3, S-n from the review of the spare cell plan for release 1.4, V-n from the faults of the function that release 1.5 repairs and the review of that repair, and P-n from the project's own work.
 A test named here is a run of the top-level testbench (``+test=NAME``), a case is one of its directed steps, a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
@@ -435,6 +435,41 @@ The status column says what was run.
      - minor
      - The figures are taken again from run R25, and the sample is taken in order of place.
      - run R25
+   * - V-1
+     - Two full blocks that give one unit 20 of every 22 bus cycles, bound in turn at default credits returned within two cycles: the drain grants each image store macro to the lowest unit, the highest unit loses reads that it never makes up, its ring fills and the binds take 12.23 to 12.32 cycles each against 11. Random pairs and triples of full blocks within the rate's condition take up to 13.04.
+     - serious
+     - Release 1.5's drain grants each macro to the engine that read at the last edge first. Releases 1.0 to 1.4 keep the fault.
+     - test ``workload`` (every stream of full blocks in turn held to 11 cycles a bind); ``make turn-stress`` (180 random streams at 11.000, 73 slower without the repair); run R28
+   * - V-2
+     - A prefetch of an uncached handle accepted one to three cycles before an invalidate of it takes its miss entry after the invalidate's mark, so its fill is installed and the next bind hits.
+     - serious
+     - In release 1.5 such a prefetch is dropped in the request register, the query register or the compare, and an entry taken at the mark's edge is marked as it is taken. Releases 1.0 to 1.4 keep the fault.
+     - test ``invalidate``, 24 cases of a prefetch overtaken by one or two invalidates at spacings 1 to 12; run R28
+   * - V-3
+     - A bind older than an invalidate of its handle takes its miss entry after the invalidate's mark, unmarked. The bind waits for the fill and the held invalidate removes the copy after its read, so no outcome at the ports differs.
+     - minor
+     - Release 1.5 marks such an entry as it is taken, with the binds older than the invalidate as its joiners.
+     - none at the ports; the review's ordering monitor, outside the repository, saw no violation in about 16,000 lookups
+   * - V-4
+     - The first text of the repair said that a drain engine restarts only after its ring runs empty or its write waits for a credit. An engine also stops when its next write arrives through the empty-queue path at the same edge or is still queued, and may then wait up to seven cycles with writes in its ring.
+     - minor
+     - The specification says that an engine stops whenever its next write is not yet readable, which happens only once its unit has caught up, so the loss adds to a backlog that it then reads without stopping.
+     - ``make turn-stress``; the review's streams of up to five units at 11 writes, 280 of them at 11.000
+   * - V-5
+     - The first text of the repair said that a prefetch overtaken before it takes an entry is dropped. A prefetch whose entry is taken at the edge after the invalidate's acceptance is marked as it is taken, so its AXI read leaves and its fill is discarded.
+     - minor
+     - The interface says that the read of such a prefetch may or may not be issued and that its fill is never installed.
+     - test ``invalidate``, the cases at spacing 3, which check the bind's miss and its own read
+   * - V-6
+     - ``cmd_busy`` falls for one cycle between a prefetch's tag compare and the edge that takes its miss entry, in every release, because no unit counts the registered allocation as busy.
+     - minor
+     - None in release 1.5, which repairs only the two faults above. The interface's ``cmd_busy`` row states the dip, and the new cases wait for eight quiet cycles.
+     - test ``invalidate``, the new cases
+   * - V-7
+     - An entry that a bind takes while two invalidates of its handle are held gets the binds older than either invalidate as its joiners, more than the specification's one invalidate. The extra binds are held by the older invalidate while the entry is in flight, so none can join.
+     - minor
+     - None.
+     - none
 
 Directed cases of the pipeline model
 ------------------------------------

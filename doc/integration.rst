@@ -4,7 +4,7 @@ Integration notes
 These notes are for you when you place ``psc`` in a graphics engine as a hard block.
 They cover what the engine top must provide and what it receives.
 The ports and their behaviour are specified in the interface document, and every figure below names the run that measured it (see the runs table).
-They describe release 1.0 (commit 6c396d7), and the last sections give what differs in release 1.1, the same block in a compact outline, in release 1.2, which adds two status registers, in release 1.3, the 1.2 GHz grade, and in release 1.4, release 1.3 with spare cells.
+They describe release 1.0 (commit 6c396d7), and the last sections give what differs in release 1.1, the same block in a compact outline, in release 1.2, which adds two status registers, in release 1.3, the 1.2 GHz grade, in release 1.4, release 1.3 with spare cells, and in release 1.5, which repairs two faults of the function in a new layout of the grade.
 Later commits changed the testbench, the protocol models, the flow scripts and the documents but no view of release 1.0, and runs R12 and R16 rebuilt its layout with the same figures.
 
 Views
@@ -398,6 +398,7 @@ The figures below are those of run R22, which runs R23 and R26 repeated on commi
 Balance the block's ``clk`` pin with the new mean insertion delays, which are about 38 ps shorter at SS than release 1.2's, because the port budgets count from them.
 The timing models are new, with the same pins and the same arcs: take ``handoff/psc-fast`` in place of ``handoff/psc-status`` and the netlist, parasitics and GDS from ``make fast-views``.
 The interface is release 1.2's: seven cycles of hit latency into an idle block, 11 cycles a bind at six lanes, and the same registers at the same addresses.
+Releases 1.0 to 1.4 miss that rate for full blocks that load one unit heavily, bound in turn, at up to 12.32 cycles a bind (run R27), and can install the fill of a prefetch that an invalidate of its handle overtakes. Release 1.5 repairs both.
 The hold margin inside the block is 12.5 ps at FF, so the advice of the Timing section on a top's flat timing holds as for release 1.0.
 
 Release 1.4: spare cells
@@ -439,3 +440,54 @@ Take ``handoff/psc-spare`` in place of ``handoff/psc-fast``. The timing views gi
 ``handoff/psc-spare/spare_cells.txt`` lists every spare cell with its cluster, the unit that the cluster serves, its master, the lower left corner of its place in um and its orientation, and is written by ``scripts/list_spares.py`` from the final DEF.
 Every spare input is tied low by its cluster's ``TIELOx1``, every spare output is open, and the spare flops are on no clock net and in no scan chain.
 A metal-only fix connects spare cells as the specification's Spare cells section says, with the delay figures there, and keeps them within 30 um of the logic that it changes.
+
+Release 1.5: the repaired function
+----------------------------------
+
+Release 1.5 is release 1.4's function with two faults repaired: the drain keeps full blocks bound in turn at 11 cycles a bind, and a prefetch that an invalidate of its handle overtakes never installs its fill.
+It is synthesized and laid out anew for 833 ps in release 1.1's outline, pins and grid, with release 1.4's spare plan placed on the new layout, and sign-off checks its ports, pin order and outline against release 1.4's final DEF.
+``make fix-views`` builds its views into ``build/fix/views``, and the small ones, with the list of spare cells, are committed in ``handoff/psc-fix``.
+The figures below are those of run R28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Sustained hit binds, slowest stream
+     - 12.32 cycles a bind for full blocks in turn (run R27)
+     - 11.00 cycles a bind
+   * - Cells, placed and routed
+     - 64,443, of them 1,008 spare cells in 48 clusters
+     - 65,370, of them 1,008 spare cells in 48 clusters
+   * - Standard-cell area
+     - 8,367.7 um2
+     - 8,495.9 um2
+   * - ``clk`` insertion at SS, min / max / mean
+     - 191.3 / 234.9 / 212.8 ps
+     - 248.5 / 283.2 / 263.8 ps
+   * - ``clk`` insertion at TT, min / max / mean
+     - 142.1 / 180.2 / 161.3 ps
+     - 182.4 / 216.1 / 198.1 ps
+   * - ``clk`` insertion at FF, min / max / mean
+     - 115.3 / 152.0 / 133.3 ps
+     - 144.7 / 180.7 / 161.5 ps
+   * - ``ring_clk`` insertion at SS, min / max / mean
+     - 77.6 / 81.7 / 81.2 ps
+     - 91.2 / 99.0 / 97.8 ps
+   * - Setup at SS, hold at FF (sign-off)
+     - +29.4 ps, +12.5 ps
+     - +22.2 ps, +12.6 ps
+   * - Standard-cell power at TT, sustained and idle
+     - 35.115 and 1.220 mW
+     - 36.356 and 1.302 mW
+   * - Static drop, worst rail
+     - 2.11%
+     - 2.22%
+
+Balance the block's ``clk`` pin with the new mean insertion delays, which are about 51 ps longer at SS than release 1.4's, because the port budgets count from them.
+The timing models are new, with the same pins and the same arcs: take ``handoff/psc-fix`` in place of ``handoff/psc-spare`` and the netlist, parasitics and GDS from ``make fix-views``.
+The spare cells are listed in ``handoff/psc-fix/spare_cells.txt`` as for release 1.4, at new places, and the specification's Spare cells section applies to them.
+The interface is release 1.4's, with the prefetch drop case of its section Bind, prefetch and invalidate, and the hold margin inside the block is 12.6 ps at FF.

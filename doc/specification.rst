@@ -857,5 +857,5 @@ Sign-off's goals for ``psc-spare`` are no moved cell, 8.7 ps of hold at FF, and 
 Its frozen check lists the spares as exceptions, because the clock tree item counts every added flop, although the spare flops sit on no clock net.
 
 Release 1.5 places the same plan by the same stage on its own final database, with the cluster places taken from its own logic.
-Its worst reach is 25.97 um (``u_scoreboard`` to a hold delay cell), and its clusters add the same 1,008 cells (run R28).
+Its worst reach is 25.97 um (``u_scoreboard`` to a delay cell), and its clusters add the same 1,008 cells (run R28).
 Its bad case, the layout without cluster 00, fails the counts but leaves every unit within reach, so it has its own list of expected failures.

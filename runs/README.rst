@@ -310,3 +310,25 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 7,879, 8,076, 8,081, 8,252 and 8,368
      - 57,891, 61,429, 61,473, 63,435 and 64,443
      - ``r26_release_signoff.rst``
+   * - R27
+     - 55fba65
+     - releases 1.0 to 1.4 signed off with full blocks bound in turn in the workload, ``--record``; ``SIGNOFF OPEN`` on the bind rate
+     - +49.9, +55.1, +55.1, +29.4 and +29.4
+     - 0
+     - +8.7, +12.3, +12.3, +12.5 and +12.5
+     - R26's layouts
+     - 0
+     - 7,879, 8,076, 8,081, 8,252 and 8,368
+     - 57,891, 61,429, 61,473, 63,435 and 64,443
+     - ``r27_turn_streams.rst``
+   * - R28
+     - a709b1f
+     - release 1.5, the repaired function from synthesis to GDS, spares, sign-off and own checks, then ``--record``
+     - +22.2
+     - 0
+     - +12.6
+     - 1,411
+     - 0
+     - 8,496, of it 116 in spares
+     - 65,370, of them 1,008 spares
+     - ``r28_fix_layout.rst``
