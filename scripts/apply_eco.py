@@ -25,6 +25,7 @@ def main():
     out = arguments.out.rstrip("/")
 
     # Copy the sources and apply every patch in a fresh folder
+    os.makedirs(os.path.dirname(os.path.join(ROOT, out)), exist_ok=True)
     work = tempfile.mkdtemp(prefix="eco.", dir=os.path.dirname(os.path.join(ROOT, out)) or None)
     try:
         for folder in ("rtl", "tb"):
