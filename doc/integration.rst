@@ -447,7 +447,7 @@ Release 1.5: the repaired function
 Release 1.5 is release 1.4's function with two faults repaired: the drain keeps full blocks bound in turn at 11 cycles a bind, and a prefetch that an invalidate of its handle overtakes never installs its fill.
 It is synthesized and laid out anew for 833 ps in release 1.1's outline, pins and grid, with release 1.4's spare plan placed on the new layout, and sign-off checks its ports, pin order and outline against release 1.4's final DEF.
 ``make fix-views`` builds its views into ``build/fix/views``, and the small ones, with the list of spare cells, are committed in ``handoff/psc-fix``.
-The figures below are those of run R28.
+The figures below are those of run R28, which run R29 repeated on commit c5c1971.
 
 .. list-table::
    :header-rows: 1

@@ -332,3 +332,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 8,496, of it 116 in spares
      - 65,370, of them 1,008 spares
      - ``r28_fix_layout.rst``
+   * - R29
+     - c5c1971
+     - release 1.5 from a clean checkout, ``make fix-signoff-layout``, ``--release``; an earlier attempt on 0c2d64a stopped with no build folder
+     - +22.2
+     - 0
+     - +12.6
+     - 1,411
+     - 0
+     - 8,496, of it 116 in spares
+     - 65,370, of them 1,008 spares
+     - ``r29_fix_signoff.rst``

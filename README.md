@@ -12,20 +12,21 @@ Release 1.3 is release 1.2's function laid out anew for 1.2 GHz in the same outl
 Release 1.4 is release 1.3's layout with 48 clusters of spare cells, which `doc/psc_spare_layout.png` marks by number on the placed cells (run R25, drawn by `make spare-cluster-picture`).
 Release 1.5 is laid out anew in the same outline, shown in `doc/psc_fix_layout.png` (run R28, drawn by `make fix-picture`).
 
-**Status: release 1.5 passes sign-off (run R28), and releases 1.0 to 1.4 do not.** Releases 1.0 to 1.4 carry the two faults of the function that the section Faults describes, and bind full blocks that load one unit heavily at 12.32 cycles a bind against at most 11. Their sign-off with the testbench now in the repository is `SIGNOFF OPEN`, with that goal the only open item (run R27).
+**Status: release 1.5 is signed off, and releases 1.0 to 1.4 are not.** Releases 1.0 to 1.4 carry the two faults of the function that the section Faults describes, and bind full blocks that load one unit heavily at 12.32 cycles a bind against at most 11. Their sign-off with the testbench now in the repository is `SIGNOFF OPEN`, with that goal the only open item (run R27).
 Release 1.0 is commit 6c396d7 (run R09), in a 277.668 x 140.130 um outline.
 Release 1.1 is the same netlist in a 248.940 x 124.470 um outline, 80% of the area, and is commit 2390a73 (run R16).
 Release 1.2 is release 1.1 with the read-only registers STATUS and CREDIT_WAIT, built as an ECO on release 1.1's routed layout, and is commit 73269b4 (run R19).
 Release 1.3 is release 1.2's function synthesized and laid out anew for a 1.2 GHz core clock in release 1.1's outline and pins, and is commit 411cc5b (run R23); its figures were first measured by run R22 on commit d7b82c0.
 Release 1.4 is release 1.3 with spare cells for metal-only fixes, and is commit 98cb61a (run R26); its figures were first measured by run R25 on the working tree of commit 91123e1 with its hand-off copies, which the next commit adds, and its `--record` run wrote psc-spare's rows (runs/r25_spare_insertion.rst).
-Release 1.5 is release 1.4's function with both faults repaired, synthesized and laid out anew for 833 ps in release 1.1's outline and pins with release 1.4's spare plan, and its figures were measured by run R28 on commit a709b1f with its hand-off copies, which the next commit adds.
+Release 1.5 is release 1.4's function with both faults repaired, synthesized and laid out anew for 833 ps in release 1.1's outline and pins with release 1.4's spare plan, and is commit c5c1971 (run R29); its figures were first measured by run R28 on commit a709b1f with its hand-off copies.
 Run R26 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 98cb61a and gave `SIGNOFF PASS` for releases 1.0 to 1.4 with the testbench of that commit (runs/r26_release_signoff.rst).
 Run R27 signed off releases 1.0 to 1.4 again with the testbench that now also binds full blocks in turn, and renewed their record: each gave `SIGNOFF OPEN` on the bind rate alone (runs/r27_turn_streams.rst).
+Run R29 ran `make fix-signoff-layout SIGNOFF_FLAGS=--release` on a clean checkout of commit c5c1971, built release 1.5 with release 1.3 and 1.4 under it, and gave `SIGNOFF PASS` for `psc-fix` with its record check passing and all 24 own checks passing (runs/r29_fix_signoff.rst).
 
 ## Targets and results
 
 Each figure names the run and commit that measured it.
-Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12, R16, R18, R19, R23 and R26 repeated exactly, release 1.1's those of run R16 (commit 2390a73), which R18, R19, R23 and R26 repeated, release 1.2's those of run R19 (commit 73269b4), which R23 and R26 repeated, release 1.3's those of run R22 (commit d7b82c0), which R23 repeated on commit 411cc5b and R26 on commit 98cb61a, release 1.4's those of run R25, made on the working tree of commit 91123e1 with its hand-off copies, which R26 repeated on commit 98cb61a, and release 1.5's those of run R28, made on commit a709b1f with its hand-off copies.
+Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12, R16, R18, R19, R23 and R26 repeated exactly, release 1.1's those of run R16 (commit 2390a73), which R18, R19, R23 and R26 repeated, release 1.2's those of run R19 (commit 73269b4), which R23 and R26 repeated, release 1.3's those of run R22 (commit d7b82c0), which R23 repeated on commit 411cc5b and R26 on commit 98cb61a, release 1.4's those of run R25, made on the working tree of commit 91123e1 with its hand-off copies, which R26 repeated on commit 98cb61a, and release 1.5's those of run R28, made on commit a709b1f with its hand-off copies, which R29 repeated on commit c5c1971.
 The bind rate of releases 1.0 to 1.4 is that of run R27, on the testbench that also binds full blocks in turn.
 In the cell rows the spare cells of release 1.4 are counted apart from release 1.3's cells.
 
@@ -140,7 +141,7 @@ Its sign-off configuration `signoff/psc_spare.toml` includes release 1.3's locke
 ## Release 1.5
 
 Release 1.5 is release 1.4's function with the two faults of the section Faults repaired, so that full blocks bound in turn keep one bind every 11 cycles and a prefetch that an invalidate of its handle overtakes never installs its fill.
-Run R28 measured it on commit a709b1f with its hand-off copies, which the next commit adds.
+It is commit c5c1971. Run R29 signed it off on a clean checkout of that commit, and the commits after it add only that run's records and documents.
 It is a level of its own, `psc-fix`, and releases 1.0 to 1.4 keep their RTL, patches and scripts, so that `make signoff` still rebuilds and signs them off.
 The repair is `eco/fix_rtl.patch` with its directed cases in `eco/fix_tb.patch`, applied after the status patches to copies in `build/fix-base`.
 The change reaches the image store's drain and the request, lookup, miss and scoreboard units, too many gates for release 1.4's spares or free sites, so release 1.5 is laid out anew.
