@@ -463,9 +463,10 @@ def farthest_cell(points, targets, bucket, span):
     return worst, worst_point
 
 
-def check_reach(plan, layout, lef, spares, expected, failures):
+def check_reach(plan, layout, lef, spares, expected, failures, used=frozenset()):
     dbu = layout.dbu
     targets = defaultdict(list)
+    free_targets = defaultdict(list)
     for name in spares:
         if name not in expected or expected[name][1] == "tie":
             continue
@@ -473,6 +474,10 @@ def check_reach(plan, layout, lef, spares, expected, failures):
         if master == expected[name][2] and status in ("PLACED", "FIXED"):
             box = component_box(name, layout, lef.footprints)
             targets[expected[name][1]].append(((box[0] + box[2]) // 2, (box[1] + box[3]) // 2))
+            if name not in used:
+                free_targets[expected[name][1]].append(((box[0] + box[2]) // 2, (box[1] + box[3]) // 2))
+    used_kinds = sorted({expected[name][1] for name in used if name in expected})
+    free_lines = []
 
     # Logic cells of each unit
     units = {unit: [] for unit, _ in plan.seeds}
@@ -517,14 +522,44 @@ def check_reach(plan, layout, lef, spares, expected, failures):
                                   f"the worst is {worst_kind} at {figures[worst_kind]:.2f} um "
                                   f"from {farthest[worst_kind]}")
         table.append((unit, len(points), worst_kind, figures))
-    return table
+
+        # Give the reach of the spares that no fix has used, which the bound does not cover
+        for kind in used_kinds:
+            if free_targets[kind]:
+                worst, name = farthest_cell(points, free_targets[kind], bucket, span)
+                free_lines.append(f"{unit} worst {worst / dbu:.2f} um to an unused {kind}, from {name}")
+            else:
+                free_lines.append(f"{unit} has no unused {kind} left")
+            say(f"free reach: {free_lines[-1]}")
+    return table, free_lines
 
 
-def check_ties(plan, layout, lef, spares, expected, failures):
+def check_used(layout, lef, spares, expected, used, failures):
+    for name in sorted(used):
+        if name not in spares or name not in expected:
+            failures.add("used", f"{name} is listed as used but is not a planned spare in the layout")
+            continue
+        cluster, kind, master = expected[name]
+        low = f"spare_c{cluster:02d}_low"
+        if kind == "tie":
+            failures.add("used", f"{name} is listed as used but is a tie cell")
+            continue
+        for pin, fields in sorted(lef.pins.get(master, {}).items()):
+            if fields.get("use") in ("POWER", "GROUND"):
+                continue
+            nets = layout.pin_nets.get((name, pin), [])
+            if fields.get("direction") == "OUTPUT" and not nets:
+                failures.add("used", f"{name}/{pin} is listed as used but its output is open")
+            elif fields.get("direction") != "OUTPUT" and (not nets or low in nets):
+                failures.add("used", f"{name}/{pin} is listed as used but is on {', '.join(nets) or 'no net'}")
+    say(f"used: {len(used)} spares connected by fixes ({', '.join(sorted(used)) or 'none'})")
+
+
+def check_ties(plan, layout, lef, spares, expected, failures, used=frozenset()):
     inputs = 0
     tied = set()
     for name in sorted(spares):
-        if name not in expected:
+        if name not in expected or name in used:
             continue
         cluster, kind, master = expected[name]
         low = f"spare_c{cluster:02d}_low"
@@ -561,6 +596,8 @@ def check_ties(plan, layout, lef, spares, expected, failures):
         else:
             failures.add("tie", f"{low} is not driven by {tie}/{plan.tie_pin}")
         for instance, pin in layout.nets[low]:
+            if instance in used:
+                continue
             if instance == "PIN":
                 failures.add("tie", f"{low} reaches the port {pin}")
             elif instance not in spares:
@@ -714,7 +751,7 @@ def check_places(layout, lef, spares, failures):
     return overlaps
 
 
-def write_report(path, plan, table, summary, failures):
+def write_report(path, plan, table, summary, failures, free_lines=()):
     lines = ["Spare cells", "", summary]
 
     # Reach table
@@ -730,6 +767,8 @@ def write_report(path, plan, table, summary, failures):
         widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
         for row in [header] + rows:
             lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    if free_lines:
+        lines += ["", "Reach of the unused spares of each kind that a fix used (not bounded)", ""] + list(free_lines)
     if failures.lines:
         lines += ["", "Failures", ""] + failures.lines
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
@@ -744,12 +783,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology or cell LEF, repeated")
     parser.add_argument("--chains", help="scan chain report")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", help="list of the spares that fixes connect, one name a line")
     arguments = parser.parse_args()
     start = time.time()
     failures = Failures()
     plan = None
     try:
-        files = [arguments.def_file, arguments.plan] + arguments.lef + ([arguments.chains] if arguments.chains else [])
+        files = [arguments.def_file, arguments.plan] + arguments.lef + ([arguments.chains] if arguments.chains else []) \
+            + ([arguments.used] if arguments.used else [])
         for path in files:
             if not os.path.isfile(path):
                 raise InputError(f"{path} is missing")
@@ -786,13 +827,20 @@ def main():
         if not spares:
             raise InputError("the layout holds no spare cells")
         overlaps = check_places(layout, lef, spares, failures)
-        inputs, drivers = check_ties(plan, layout, lef, spares, expected, failures)
+        used = set()
+        if arguments.used:
+            with open(arguments.used) as handle:
+                used = {line.split("#")[0].strip() for line in handle} - {""}
+            if not used:
+                raise InputError(f"{arguments.used} lists no spare")
+            check_used(layout, lef, spares, expected, used, failures)
+        inputs, drivers = check_ties(plan, layout, lef, spares, expected, failures, used)
         chains = None
         if arguments.chains:
             chains = check_scan(arguments.chains, spares, failures)
         else:
             say("scan: no chain file given, so the chains are not searched for spare cells")
-        table = check_reach(plan, layout, lef, spares, expected, failures)
+        table, free_lines = check_reach(plan, layout, lef, spares, expected, failures, used)
     except (InputError, OSError, UnicodeDecodeError) as error:
         failures.add("input", str(error))
         say(f"{sum(failures.rules.values())} failures in {time.time() - start:.1f} s")
@@ -808,9 +856,10 @@ def main():
     worst = max((row for row in table if row[2]), key=lambda row: row[3][row[2]], default=None)
     worst_text = f"worst reach {worst[3][worst[2]]:.2f} um ({worst[0]}, {worst[2]})" if worst else "no reach figure"
     summary = (f"{len({expected[name][0] for name in spares if name in expected})} clusters, {len(spares)} cells, "
-               f"{inputs} inputs on {drivers} tie nets, {worst_text} of {plan.reach_um:g} um, {overlaps} overlaps, "
+               + (f"{len(used)} used by fixes, " if used else "")
+               + f"{inputs} inputs on {drivers} tie nets, {worst_text} of {plan.reach_um:g} um, {overlaps} overlaps, "
                + (f"{chains} scan chains clear" if chains is not None else "no scan chain file given"))
-    write_report(arguments.report, plan, table, summary, failures)
+    write_report(arguments.report, plan, table, summary, failures, free_lines)
     if failures.lines:
         say(f"{sum(failures.rules.values())} failures in {time.time() - start:.1f} s, report in {arguments.report}")
         return 1

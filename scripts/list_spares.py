@@ -11,7 +11,13 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--targets", required=True, help="cluster places with the unit of each")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="list of the spares that fixes connect, one name a line")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.split("#")[0].strip() for line in handle} - {""}
 
     units = {}
     with open(args.targets) as handle:
@@ -44,14 +50,21 @@ def main():
                 spares.append((cluster, name, master, int(x) / scale, int(y) / scale, orient))
     if scale is None or not spares:
         sys.exit(f"spare list: no units or no spare cells in {args.def_path}")
+    unknown = used - {spare[1] for spare in spares}
+    if unknown:
+        sys.exit(f"spare list: {', '.join(sorted(unknown))} listed as used but not in {args.def_path}")
 
     # Write one line a cell, by cluster
     with open(args.out, "w") as handle:
         handle.write("# Spare cells of release 1.4 by cluster, written by scripts/list_spares.py from the final DEF\n")
         handle.write("# cluster unit instance master x_um y_um orientation (lower left corner)\n")
+        if args.used:
+            handle.write("# a spare that a fix connects ends with the word used\n")
         for cluster, name, master, x, y, orient in sorted(spares):
-            handle.write(f"{cluster} {units[cluster]} {name} {master} {x:.3f} {y:.3f} {orient}\n")
-    print(f"spare list: {len(spares)} cells of {len(set(s[0] for s in spares))} clusters in {args.out}")
+            mark = " used" if name in used else ""
+            handle.write(f"{cluster} {units[cluster]} {name} {master} {x:.3f} {y:.3f} {orient}{mark}\n")
+    print(f"spare list: {len(spares)} cells of {len(set(s[0] for s in spares))} clusters in {args.out}, "
+          f"{len(used)} used by fixes")
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 # Spare cluster places
 
 import argparse
+import os
 import re
 import sys
 
@@ -122,12 +123,17 @@ def main():
         reach = [min(old, distance(p, point)) for old, (_, p) in zip(reach, sample)]
 
     # Name each cluster after the unit with most cells around it
-    with open(args.out, "w") as handle:
-        handle.write("# cluster unit x_um y_um, written by scripts/plan_spares.py\n")
-        for number, (_, centre) in enumerate(targets):
-            near = {unit: sum(1 for point in cells[unit] if distance(point, centre) <= 10.0) for unit in units}
-            unit = max(units, key=lambda name: (near[name], -units.index(name)))
-            handle.write(f"{number:02d} {unit} {centre[0]:.3f} {centre[1]:.3f}\n")
+    lines = ["# cluster unit x_um y_um, written by scripts/plan_spares.py\n"]
+    for number, (_, centre) in enumerate(targets):
+        near = {unit: sum(1 for point in cells[unit] if distance(point, centre) <= 10.0) for unit in units}
+        unit = max(units, key=lambda name: (near[name], -units.index(name)))
+        lines.append(f"{number:02d} {unit} {centre[0]:.3f} {centre[1]:.3f}\n")
+
+    # Rewrite the places only when they change, so that the spare stage is not redone for a new file time
+    text = "".join(lines)
+    if not os.path.exists(args.out) or open(args.out).read() != text:
+        with open(args.out, "w") as handle:
+            handle.write(text)
     for unit in units:
         worst = max(min(distance(point, centre) for _, centre in targets) for point in cells[unit])
         print(f"spare plan: {unit} lies within {worst:.1f} um of a cluster's place")
