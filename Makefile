@@ -197,7 +197,8 @@ SPARE_LIST = $(VIEWS_OWN)/spare_cells.txt
 
 list-spares: $(ECO_RESULTS)/6_final.odb scripts/list_spares.py
 	@mkdir -p $(VIEWS_OWN)
-	python3 scripts/list_spares.py --def $(ECO_RESULTS)/6_final.def --targets $(SPARE_TARGETS) --out $(SPARE_LIST)
+	python3 scripts/list_spares.py --def $(ECO_RESULTS)/6_final.def --targets $(SPARE_TARGETS) --out $(SPARE_LIST) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # Release 1.3's layout with the spare clusters marked
 SPARE_PICTURE = $(SPARE_DIR)/psc_spare_clusters.png
@@ -268,6 +269,68 @@ ifeq ($(SPARE_BASE),fixbase)
 fix-reference:
 	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(SPARE_SETTINGS),-u $(setting)) \
 	  $(MAKE) --no-print-directory spare-eco FLOW_THREADS=$(FLOW_THREADS)
+endif
+
+# Release 1.6, cmd_busy over a prefetch's allocation
+# Release 1.5's function with the lookup counting its allocation register as busy, so that cmd_busy stays high while
+# a prefetch takes its miss entry. The repair's patches follow release 1.5's on copies in build/busy, which are
+# synthesized for the equivalence checks. The layout is release 1.5's final database, where a metal-only stage
+# connects one spare AND2, and each target runs on release 1.6 as busy-TARGET.
+BUSY_DIR       = build/busy
+BUSY_PATCHES   = $(FIX_PATCHES) eco/busy_rtl.patch eco/busy_tb.patch
+BUSY_CASE_ARGS = $(FIX_CASE_ARGS) --eco-arg=--patch --eco-arg=eco/busy_rtl.patch --eco-arg=--patch --eco-arg=eco/busy_tb.patch
+BUSY_APPLY     = python3 scripts/apply_eco.py --out $(BUSY_DIR) $(foreach patch,$(BUSY_PATCHES),--patch $(patch)) \
+                 --plusargs eco/status_plusargs.txt $(FAST_CLOCK) --flow-config flow/busy/config.mk \
+                 --sdc constraints/psc_fast_func.sdc
+BUSY = BUSY_RELEASE=1 FLOW_BUILD=$(BUSY_DIR) LAYOUT_CONFIG=flow/busy/config.mk SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) \
+       LAYOUT_FILES="flow/compact/pins.tcl flow/compact/pins.txt" SYNTH_SOURCES="$(addprefix $(BUSY_DIR)/,$(SYNTH_SOURCES))" \
+       FUNC_SDC=constraints/psc_fast_func.sdc SHIFT_SDC=constraints/psc_fast_shift.sdc CORE_PERIOD_PS=833 \
+       ECO_SOURCE=$(FIX_DIR)/results/asap7/psc/eco ECO_SCRIPT=flow/busy_eco.tcl \
+       BENCH_DESIGN=$(BUSY_DIR)/design.json BENCH_BUILD=$(BUSY_DIR)/sim OWN_RTL=$(BUSY_DIR)/rtl \
+       OWN=build/own-busy VIEWS_OWN=build/views-busy SIGNOFF_CONFIG=signoff/psc_busy.toml SIGNOFF_OUT=build/signoff-busy \
+       OWN_UTILIZATION_PCT=$(FIX_UTILIZATION_PCT) HANDOFF=handoff/psc-busy FLOORPLAN_CONFIG=flow/fix/config.mk \
+       OWN_SYNTH=$(FIXBASE_DIR)/synth/psc.v OWN_CHAINS=$(FIXBASE_DIR)/reports/asap7/psc/base/scan_chains.txt \
+       OWN_PLACED=$(FIXBASE_DIR)/results/asap7/psc/base/3_place.odb OWN_DEF=$(FIXBASE_DIR)/psc_placed.def \
+       STATUS_CASE_ARGS="$(BUSY_CASE_ARGS)" STATUS_CASE_SOURCES=$(BUSY_DIR) \
+       SPARE_BAD_EXPECTED=tests/cases/spares_bad/expected_fix.txt \
+       SIGNOFF_EARLY_DEF=$(BUSY_DIR)/results/asap7/psc/eco/6_final.def \
+       LAYOUT_TARGETS="synth gds views picture insertion power list-spares"
+
+busy-patch:
+	$(BUSY_APPLY)
+
+busy-%: busy-patch
+	$(MAKE) --no-print-directory $* $(BUSY)
+
+ifeq ($(BUSY_RELEASE),1)
+OWN_CHECKS += own-status-cases own-status-cases-bad own-spares own-spares-bad own-spares-used-bad own-busy-case-bad
+endif
+
+# Release 1.6's test patch on release 1.5's sources, where the directed case and the idle check must fail
+BUSY_CASE_BAD = $(OWN)/busy_case_bad
+
+own-busy-case-bad:
+	python3 scripts/apply_eco.py --out $(BUSY_CASE_BAD) $(foreach patch,$(FIX_PATCHES) eco/busy_tb.patch,--patch $(patch)) \
+	  --plusargs tests/cases/busy_case/plusargs.txt $(FAST_CLOCK)
+	$(call own_expect_failure,BENCH_DESIGN=$(BUSY_CASE_BAD)/design.json BENCH_BUILD=$(BUSY_CASE_BAD)/sim \
+	  BENCH_THREADS=$(OWN_THREADS) python3 scripts/run_bench.py; status=$$?; cat $(BUSY_CASE_BAD)/sim/run.*.log; \
+	  exit $$status,$(BUSY_CASE_BAD)/check.log,tests/cases/busy_case/expected.txt)
+
+# Release 1.5's final database under the metal-only stage, with its spare plan and the spares that the stage connects
+ifeq ($(BUSY_RELEASE),1)
+BUSY_SETTINGS = BUSY_RELEASE FLOW_BUILD LAYOUT_CONFIG LAYOUT_FILES SYNTH_SOURCES FUNC_SDC SHIFT_SDC CORE_PERIOD_PS \
+                ECO_SOURCE ECO_SCRIPT BENCH_DESIGN BENCH_BUILD OWN_RTL OWN VIEWS_OWN SIGNOFF_CONFIG SIGNOFF_OUT \
+                OWN_UTILIZATION_PCT HANDOFF FLOORPLAN_CONFIG OWN_SYNTH OWN_CHAINS OWN_PLACED OWN_DEF STATUS_CASE_ARGS \
+                STATUS_CASE_SOURCES SPARE_BAD_EXPECTED SIGNOFF_EARLY_DEF LAYOUT_TARGETS SYNTH_EFFORT
+
+$(ECO_SOURCE)/6_final.odb: FORCE
+	env -u MAKEFLAGS -u MFLAGS $(foreach setting,$(BUSY_SETTINGS),-u $(setting)) \
+	  $(MAKE) --no-print-directory fix-eco FLOW_THREADS=$(FLOW_THREADS)
+
+export SPARE_TARGETS = $(abspath $(FIX_DIR)/spare_targets.txt)
+SPARE_USED     = $(ECO_RESULTS)/spares_used.txt
+SPARE_DEF      = $(ECO_RESULTS)/6_final.def
+HANDOFF_FILES += $(SPARE_LIST)
 endif
 
 # Random streams of full blocks in turn, 180 of them in three runs, outside CI and sign-off

@@ -22,9 +22,11 @@ model:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
 
-# Constraints and taps on the placed layout
-signoff-early: $(FLOW_BUILD)/psc_placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/psc_placed.def --out $(SIGNOFF_OUT)/early -j $(FLOW_THREADS)
+# Constraints and taps on the placed layout, or on the final DEF of a release that only changes another's layout
+SIGNOFF_EARLY_DEF ?= $(FLOW_BUILD)/psc_placed.def
+
+signoff-early: $(SIGNOFF_EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(SIGNOFF_EARLY_DEF) --out $(SIGNOFF_OUT)/early -j $(FLOW_THREADS)
 
 # Continuous integration
 ci:

@@ -55,7 +55,7 @@ No ready depends on its valid in the same cycle.
    * - ``cmd_busy``
      - out
      - 1
-     - A request in flight, a write not yet delivered, or a credit outstanding. It rises at the edge after the edge that accepts a bind, an invalidate or a prefetch, but a prefetch accepted while the prefetch enable is off does not raise it. With nothing else in flight, it falls at the edge after the edge that samples the last credit or, when no credit is outstanding, at the second edge after the last install or discard of a fill or the last invalidate taking effect. A prefetch that takes a miss entry while nothing else is in flight lets it fall for the one cycle after the edge that takes the entry.
+     - A request in flight, a write not yet delivered, or a credit outstanding. It rises at the edge after the edge that accepts a bind, an invalidate or a prefetch, but a prefetch accepted while the prefetch enable is off does not raise it. With nothing else in flight, it falls at the edge after the edge that samples the last credit or, when no credit is outstanding, at the second edge after the last install or discard of a fill or the last invalidate taking effect. A request is in flight from its acceptance until it completes, and a prefetch that takes a miss entry until its fill is installed or discarded, so ``cmd_busy`` has no low cycle in that time.
    * - ``axi_ar*``
      - out, ``axi_arready`` in
      - 72
@@ -104,6 +104,9 @@ No ready depends on its valid in the same cycle.
      - in, out
      - 8, 8
      - Scan chains; chain 7 holds the ring node's flops
+
+``cmd_busy`` keeps this rule from release 1.6 on.
+Releases 1.0 to 1.5 let it fall for the one cycle after the edge that takes a prefetch's miss entry while nothing else is in flight, and it rises again at the next edge, with ``axi_arvalid`` for the prefetch's read.
 
 A transfer happens on the rising edge of ``clk`` at which both valid and ready are high.
 A request's valid and handle must stay unchanged until it is accepted.

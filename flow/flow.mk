@@ -237,7 +237,7 @@ VIEW_CORNERS = slow typical fast
 VIEW_FILES   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psc_$(corner).lib) $(VIEWS)/psc.lef $(VIEWS)/psc.gds \
                $(VIEWS)/psc.v $(VIEWS)/psc.spef $(VIEWS)/psc.sdc $(VIEWS)/psc_shift.sdc
 
-$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc: $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb
 	@test -f $@
 
 $(ECO_RESULTS)/6_views.sdc: $(ECO_RESULTS)/6_final.sdc

@@ -39,8 +39,8 @@ step() {
   count "$1"
 }
 
-# Sources: lock, design, testbench, coverage and mutants of release 1.0 and of the patched copies of releases 1.2
-# and 1.5, beside the layout steps
+# Sources: lock, design, testbench, coverage and mutants of release 1.0 and of the patched copies of releases 1.2,
+# 1.5 and 1.6, beside the layout steps
 echo "CI: function: make signoff-function, in the background"
 run function make signoff-function FLOW_THREADS=6 &
 function_job=$!
@@ -50,6 +50,9 @@ status_function_job=$!
 echo "CI: fix-function: make fix-signoff-function, in the background"
 run fix-function make fix-signoff-function FLOW_THREADS=6 &
 fix_function_job=$!
+echo "CI: busy-function: make busy-signoff-function, in the background"
+run busy-function make busy-signoff-function FLOW_THREADS=6 &
+busy_function_job=$!
 
 # Hit latency of the RTL, and its check on the bad case
 step latency make own-hit-latency own-hit-latency-bad
@@ -86,12 +89,20 @@ step fix-early make fixbase-signoff-early
 step fix-layout make fix-eco
 step fix-check make fix-own-spares fix-own-spares-bad
 
+# Release 1.6: the metal-only stage on release 1.5's final database, the spare check with the used spares, and the
+# early sign-off of its final DEF
+step busy-layout make busy-eco
+step busy-check make busy-own-spares busy-own-spares-used-bad
+step busy-early make busy-signoff-early
+
 wait $function_job
 count function
 wait $status_function_job
 count status-function
 wait $fix_function_job
 count fix-function
+wait $busy_function_job
+count busy-function
 
 echo "CI: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
