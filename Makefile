@@ -333,6 +333,17 @@ SPARE_DEF      = $(ECO_RESULTS)/6_final.def
 HANDOFF_FILES += $(SPARE_LIST)
 endif
 
+# The part of release 1.6's layout around the change, with the used spares and the new nets marked
+BUSY_PICTURE = $(BUSY_DIR)/psc_busy_eco.png
+
+busy-eco-picture: busy-patch
+	$(MAKE) --no-print-directory $(BUSY) eco
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUSY_DIR)/results/asap7/psc/eco/6_final.def PICTURE_PNG=$(abspath $(BUSY_PICTURE)) \
+	  PICTURE_USED=$(BUSY_DIR)/results/asap7/psc/eco/spares_used.txt PICTURE_AREA="24 60 76 106" PICTURE_WIDTH=800 \
+	  PICTURE_VIEW=picture_busy_view.tcl QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(BUSY_DIR)/eco_picture.log 2>&1 || { tail -20 $(BUSY_DIR)/eco_picture.log; exit 1; }
+	@test -f $(BUSY_PICTURE)
+
 # Random streams of full blocks in turn, 180 of them in three runs, outside CI and sign-off
 # The stream check must pass on release 1.5 and fail on its patched sources without the repair of the drain.
 TURN_STRESS = python3 scripts/apply_eco.py --plusargs tests/cases/turn_stress/plusargs.txt $(FAST_CLOCK)

@@ -35,7 +35,8 @@ ci:
 # Whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command and the own checks
 # Release 1.0 goes first, because the compact layout's frozen check compares its pins with release 1.0's final DEF,
 # release 1.2 before release 1.3, whose frozen check reads release 1.2's, release 1.3 before release 1.4, which is
-# built on release 1.3's final database, and release 1.4 before release 1.5, whose frozen check reads release 1.4's.
+# built on release 1.3's final database, release 1.4 before release 1.5, whose frozen check reads release 1.4's, and
+# release 1.5 before release 1.6, which is built on release 1.5's final database.
 # The command's verdict and the own checks' count are both printed, and either failing fails the target.
 .PHONY: signoff-layout
 
@@ -47,6 +48,7 @@ signoff:
 	$(MAKE) --no-print-directory fast-signoff-layout || status=1; \
 	$(MAKE) --no-print-directory spare-signoff-layout || status=1; \
 	$(MAKE) --no-print-directory fix-signoff-layout || status=1; \
+	$(MAKE) --no-print-directory busy-signoff-layout || status=1; \
 	exit $$status
 
 LAYOUT_TARGETS ?= place gds views picture insertion power
