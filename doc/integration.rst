@@ -491,3 +491,38 @@ Balance the block's ``clk`` pin with the new mean insertion delays, which are ab
 The timing models are new, with the same pins and the same arcs: take ``handoff/psc-fix`` in place of ``handoff/psc-spare`` and the netlist, parasitics and GDS from ``make fix-views``.
 The spare cells are listed in ``handoff/psc-fix/spare_cells.txt`` as for release 1.4, at new places, and the specification's Spare cells section applies to them.
 The interface is release 1.4's, with the prefetch drop case of its section Bind, prefetch and invalidate, and the hold margin inside the block is 12.6 ps at FF.
+
+Release 1.6: cmd_busy over a prefetch's allocation
+--------------------------------------------------
+
+Release 1.6 is release 1.5 with ``cmd_busy`` high from a request's acceptance until it completes, with no low cycle while a prefetch takes its miss entry (interface document, Ports).
+It is release 1.5's routed layout with two spare cells connected by new wires, so its cells, places, pins, clock tree and base layers are release 1.5's, and only metal and via layers change.
+``make busy-views`` builds its views into ``build/busy/views``, and the small ones, with the list of spare cells, are committed in ``handoff/psc-busy``.
+The figures below are those of run R30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - ``cmd_busy`` with a lone prefetch on an idle block
+     - low for one cycle after the edge that takes the miss entry
+     - high until the fill is installed
+   * - Cells, placed and routed
+     - 65,370, of them 1,008 spare cells
+     - the same cells, with the spares ``spare_c12_and20`` and ``spare_c05_buf0`` connected
+   * - Setup at SS, hold at FF (sign-off)
+     - +22.2 ps, +12.6 ps
+     - +22.2 ps, +12.6 ps
+   * - ``clk`` and ``ring_clk`` insertion
+     - as in the release 1.5 section
+     - release 1.5's to within 0.1 ps
+   * - Timing views
+     - ``handoff/psc-fix``
+     - ``handoff/psc-busy``, within 0.14 ps of release 1.5's
+
+Release 1.6 takes release 1.5's place with no change of the top's floorplan, pins or clock balance. Take ``handoff/psc-busy`` in place of ``handoff/psc-fix``, and the netlist, parasitics and GDS from ``make busy-views``.
+If your firmware or engine top waits for ``cmd_busy`` to read low before it takes the block for idle, it needs release 1.6: releases 1.0 to 1.5 can show it low while a prefetch's AXI read is about to leave.
+The spare list ``handoff/psc-busy/spare_cells.txt`` marks the two used spares. A later fix in ``u_lookup``, ``u_miss``, ``u_scoreboard`` or ``u_req`` finds the nearest unused BUFx2 up to 36.3 um away, and the BUFx4f of every cluster is still free.

@@ -343,3 +343,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 8,496, of it 116 in spares
      - 65,370, of them 1,008 spares
      - ``r29_fix_signoff.rst``
+   * - R30
+     - f3a486c
+     - release 1.6, metal-only change on release 1.5's routed layout, ``make busy-signoff-layout``, ``--record``
+     - +22.2
+     - 0
+     - +12.6
+     - not taken (incremental route)
+     - 0
+     - 8,496, of it 116 in spares
+     - 65,370, of them 1,008 spares, 2 connected
+     - ``r30_busy_eco.rst``

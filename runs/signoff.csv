@@ -19,6 +19,26 @@ psc,setup_slack_ns,0.049947
 psc,synth_cells,46466
 psc,timed_endpoints,33522
 psc,wire_length_um,634159
+psc-busy,bench_bind_cycles,11
+psc-busy,bench_cycles,22856
+psc-busy,bench_idle_end_ns,12629.9
+psc-busy,bench_idle_start_ns,10547.4
+psc-busy,bench_lanes,6
+psc-busy,bench_sustained_end_ns,10547.4
+psc-busy,bench_sustained_start_ns,3198.7
+psc-busy,cell_area_um2,8495.91
+psc-busy,core_area_um2,28689.3
+psc-busy,die_area_um2,30985.6
+psc-busy,excepted_endpoints,767
+psc-busy,exceptions,20
+psc-busy,hold_slack_ns,0.012605
+psc-busy,max_delays_ns,1.283
+psc-busy,period_ns,0.833
+psc-busy,power_mw,126.572
+psc-busy,setup_slack_ns,0.022193
+psc-busy,synth_cells,46919
+psc-busy,timed_endpoints,33610
+psc-busy,wire_length_um,649352
 psc-compact,bench_bind_cycles,12.32
 psc-compact,bench_cycles,23325
 psc-compact,bench_idle_end_ns,14186.2

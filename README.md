@@ -2,7 +2,7 @@
 
 `psc` turns bind requests from a GPU command processor's parser into register writes on eight unit register buses.
 It caches 128 serialized state blocks of 256 bytes in four ways of 32 sets, fetches misses over a read-only AXI4 port, expands each block's records into register writes on six lanes and delivers them through a double-buffered image store.
-It is one flat block on ASAP7 with a 1.067 GHz core clock, a 250 MHz register ring, 22 SRAM macros and about 58,000 cells after layout. Release 1.3 is a 1.2 GHz grade of it, release 1.4 is release 1.3 with spare cells for metal-only fixes, and release 1.5 repairs two faults of the function of every earlier release in a new layout of that grade with the same spare plan.
+It is one flat block on ASAP7 with a 1.067 GHz core clock, a 250 MHz register ring, 22 SRAM macros and about 58,000 cells after layout. Release 1.3 is a 1.2 GHz grade of it, release 1.4 is release 1.3 with spare cells for metal-only fixes, release 1.5 repairs two faults of the function of every earlier release in a new layout of that grade with the same spare plan, and release 1.6 repairs a third in release 1.5's metal and via layers alone.
 
 <img src="doc/psc_layout.png" width="400" alt="Layout of psc, release 1.0"> <img src="doc/psc_compact_layout.png" width="360" alt="Layout of psc, release 1.1">
 
@@ -11,8 +11,9 @@ Release 1.2 is release 1.1's layout with two status registers added by an ECO, w
 Release 1.3 is release 1.2's function laid out anew for 1.2 GHz in the same outline, shown in `doc/psc_fast_layout.png` (run R22).
 Release 1.4 is release 1.3's layout with 48 clusters of spare cells, which `doc/psc_spare_layout.png` marks by number on the placed cells (run R25, drawn by `make spare-cluster-picture`).
 Release 1.5 is laid out anew in the same outline, shown in `doc/psc_fix_layout.png` (run R28, drawn by `make fix-picture`).
+Release 1.6 is release 1.5's layout with two spare cells connected by new wires, which `doc/psc_busy_eco.png` shows around the change (run R30, drawn by `make busy-eco-picture`).
 
-**Status: release 1.5 is signed off, and releases 1.0 to 1.4 are not.** Releases 1.0 to 1.4 carry the two faults of the function that the section Faults describes, and bind full blocks that load one unit heavily at 12.32 cycles a bind against at most 11. Their sign-off with the testbench now in the repository is `SIGNOFF OPEN`, with that goal the only open item (run R27).
+**Status: release 1.6 is signed off, release 1.5 is signed off with the fault of `cmd_busy` that release 1.6 repairs, and releases 1.0 to 1.4 are not signed off.** Releases 1.0 to 1.5 carry the faults of the function that the section Faults lists. Releases 1.0 to 1.4 carry two more, and bind full blocks that load one unit heavily at 12.32 cycles a bind against at most 11. Their sign-off with the testbench now in the repository is `SIGNOFF OPEN`, with that goal the only open item (run R27).
 Release 1.0 is commit 6c396d7 (run R09), in a 277.668 x 140.130 um outline.
 Release 1.1 is the same netlist in a 248.940 x 124.470 um outline, 80% of the area, and is commit 2390a73 (run R16).
 Release 1.2 is release 1.1 with the read-only registers STATUS and CREDIT_WAIT, built as an ECO on release 1.1's routed layout, and is commit 73269b4 (run R19).
@@ -22,39 +23,41 @@ Release 1.5 is release 1.4's function with both faults repaired, synthesized and
 Run R26 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 98cb61a and gave `SIGNOFF PASS` for releases 1.0 to 1.4 with the testbench of that commit (runs/r26_release_signoff.rst).
 Run R27 signed off releases 1.0 to 1.4 again with the testbench that now also binds full blocks in turn, and renewed their record: each gave `SIGNOFF OPEN` on the bind rate alone (runs/r27_turn_streams.rst).
 Run R29 ran `make fix-signoff-layout SIGNOFF_FLAGS=--release` on a clean checkout of commit c5c1971, built release 1.5 with release 1.3 and 1.4 under it, and gave `SIGNOFF PASS` for `psc-fix` with its record check passing and all 24 own checks passing (runs/r29_fix_signoff.rst).
+Release 1.6 is release 1.5 with `cmd_busy` held high while a prefetch takes its miss entry, made by a metal-only change on release 1.5's routed layout. Its figures were measured by run R30 on the working tree of commit f3a486c, whose `--record` run wrote psc-busy's rows (runs/r30_busy_eco.rst).
 
 ## Targets and results
 
 Each figure names the run and commit that measured it.
-Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12, R16, R18, R19, R23 and R26 repeated exactly, release 1.1's those of run R16 (commit 2390a73), which R18, R19, R23 and R26 repeated, release 1.2's those of run R19 (commit 73269b4), which R23 and R26 repeated, release 1.3's those of run R22 (commit d7b82c0), which R23 repeated on commit 411cc5b and R26 on commit 98cb61a, release 1.4's those of run R25, made on the working tree of commit 91123e1 with its hand-off copies, which R26 repeated on commit 98cb61a, and release 1.5's those of run R28, made on commit a709b1f with its hand-off copies, which R29 repeated on commit c5c1971.
+Release 1.0's figures are those of run R09 (commit 1ef5ef4), which runs R12, R16, R18, R19, R23 and R26 repeated exactly, release 1.1's those of run R16 (commit 2390a73), which R18, R19, R23 and R26 repeated, release 1.2's those of run R19 (commit 73269b4), which R23 and R26 repeated, release 1.3's those of run R22 (commit d7b82c0), which R23 repeated on commit 411cc5b and R26 on commit 98cb61a, release 1.4's those of run R25, made on the working tree of commit 91123e1 with its hand-off copies, which R26 repeated on commit 98cb61a, release 1.5's those of run R28, made on commit a709b1f with its hand-off copies, which R29 repeated on commit c5c1971, and release 1.6's those of run R30, made on the working tree of commit f3a486c.
 The bind rate of releases 1.0 to 1.4 is that of run R27, on the testbench that also binds full blocks in turn.
 In the cell rows the spare cells of release 1.4 are counted apart from release 1.3's cells.
+Release 1.6's column gives a figure where release 1.6 measured it, and names release 1.5's where the figure is that release's layout or netlist unchanged.
 
-| Target | Specification | Release 1.0 | Run, commit | Release 1.1 | Run, commit | Release 1.2 | Run, commit | Release 1.3 | Run, commit | Release 1.4 | Run, commit | Release 1.5 | Run, commit |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Setup at SS with 5% OCV, both modes | slack >= 0 at 937 ps; 833 ps for release 1.3 | +49.9 ps (sign-off) | R09, 1ef5ef4 | +55.1 ps (sign-off) | R16, 2390a73 | +55.1 ps (sign-off); +252.3 ps on the new paths (ECO report) | R19, 73269b4 | +29.4 ps at 833 ps, +244.2 ps in shift mode (sign-off) | R22, d7b82c0 | +29.4 ps at 833 ps, +244.2 ps in shift mode (sign-off), 0.02 ps below release 1.3 | R25, 91123e1 | +22.2 ps at 833 ps, +247.4 ps in shift mode (sign-off) | R28, a709b1f |
-| Setup at TT and FF, func | slack >= 0 | +189.3 and +247.7 ps (sign-off) | R09, 1ef5ef4 | +185.3 and +250.5 ps (sign-off) | R16, 2390a73 | +184.7 and +250.7 ps (sign-off) | R19, 73269b4 | +134.5 and +171.3 ps at 833 ps (sign-off) | R22, d7b82c0 | +134.2 and +171.3 ps at 833 ps (sign-off) | R25, 91123e1 | +128.5 and +167.0 ps at 833 ps (sign-off) | R28, a709b1f |
-| Hold at FF, both modes | slack >= 0; releases 1.1 to 1.3 at least release 1.0's 8.7 ps | +8.7 ps (sign-off) | R09, 1ef5ef4 | +12.3 ps (sign-off) | R16, 2390a73 | +12.3 ps (sign-off); +45.5 ps on the new paths (ECO report) | R19, 73269b4 | +12.5 ps (sign-off) | R22, d7b82c0 | +12.5 ps (sign-off) | R25, 91123e1 | +12.6 ps (sign-off) | R28, a709b1f |
-| Hold at SS and TT, func | slack >= 0 | +13.4 and +15.7 ps (sign-off) | R09, 1ef5ef4 | +32.1 and +21.0 ps (sign-off) | R16, 2390a73 | +32.1 and +21.0 ps (sign-off) | R19, 73269b4 | +35.0 and +20.9 ps (sign-off) | R22, d7b82c0 | +35.1 and +20.9 ps (sign-off) | R25, 91123e1 | +33.6 and +21.2 ps (sign-off) | R28, a709b1f |
-| Hit latency, accepted handle to the first write at an image store macro | <= 7 cycles | 7 cycles into an idle block; 17 for the second of two binds on consecutive edges (own check) | R09, 1ef5ef4 | the same RTL and check, 7 cycles | R16, 2390a73 | 7 cycles on the patched RTL (own check) | R19, 73269b4 | 7 cycles on the patched RTL (own check) | R22, d7b82c0 | 7 cycles on the patched RTL (own check) | R25, 91123e1 | 7 cycles on the patched RTL (own check) | R28, a709b1f |
-| Sustained hit binds at six lanes | <= 11 cycles, `bench_lanes` = 6 | misses: 12.32 cycles a bind for full blocks in turn, 11.00 on random draws (sign-off, open) | R27, 55fba65 | misses: 12.32 (sign-off, open) | R27, 55fba65 | misses: 12.32 (sign-off, open) | R27, 55fba65 | misses: 12.32 at 833 ps (sign-off, open) | R27, 55fba65 | misses: 12.32 at 833 ps (sign-off, open) | R27, 55fba65 | 11.00 cycles a bind at 833 ps, also for full blocks in turn (sign-off) | R28, a709b1f |
-| Die area | <= 38,910 um2; releases 1.1 to 1.3 <= 31,100 um2 | 38,909.6 um2, 277.668 x 140.130 um (sign-off) | R09, 1ef5ef4 | 30,985.6 um2, 248.940 x 124.470 um (sign-off) | R16, 2390a73 | 30,985.6 um2, release 1.1's outline (sign-off) | R19, 73269b4 | 30,985.6 um2, release 1.1's outline (sign-off) | R22, d7b82c0 | 30,985.6 um2, release 1.1's outline (sign-off) | R25, 91123e1 | 30,985.6 um2, release 1.1's outline (sign-off) | R28, a709b1f |
-| Utilization of the synthesized netlist | 53% at the freeze; releases 1.1 to 1.3 what their outline gives | 53.63% (own check) | R09, 1ef5ef4 | 67.59% against 67.6% (own check) | R16, 2390a73 | 67.64% against 67.6% (own check) | R19, 73269b4 | 67.73% against 67.7% (own check) | R22, d7b82c0 | 67.73% against 67.7%, release 1.3's netlist (own check) | R25, 91123e1 | 67.95% against 68.0% (own check) | R28, a709b1f |
-| Ports, edges and pin order; ECO | release 1.1 as release 1.0; release 1.2 moves no cell of release 1.1; release 1.3 as release 1.2 | | | 829 pins on the same edges in the same order (sign-off frozen check against release 1.0's final DEF) | R16, 2390a73 | release 1.1's ports, pin order, outline, placement and clock tree; 44 cells added, none moved, removed or resized, 103 nets routed again (sign-off frozen check against release 1.1's final DEF) | R19, 73269b4 | release 1.1's ports, pin order and outline (sign-off frozen check against release 1.2's final DEF) | R22, d7b82c0 | release 1.3's ports, pin order, outline, placement and clock tree; 1,008 spare cells added, none of release 1.3 moved, removed or resized, 246 nets routed again (sign-off frozen check against release 1.3's final DEF) | R25, 91123e1 | release 1.4's ports, pin order and outline (sign-off frozen check against release 1.4's final DEF) | R28, a709b1f |
-| Clock skew, flops and 32 SRAM clock pins | <= 80 ps | 69.0 ps at SS (own check); 32.3 ps over registers (sign-off) | R09, 1ef5ef4 | 49.2 ps at SS (own check); 32.7 ps over registers (sign-off) | R16, 2390a73 | 49.3 ps at SS (own check) | R19, 73269b4 | 55.9 ps at SS (own check); 36.1 ps over registers (sign-off) | R22, d7b82c0 | 55.9 ps at SS (own check); 36.1 ps over registers (sign-off) | R25, 91123e1 | 46.3 ps at SS (own check) | R28, a709b1f |
-| Insertion delay at the clock pin | <= 350 ps | 284.3 ps at SS with the port's driver (own check); 271.9 ps without it (insertion report) | R09, 1ef5ef4 | 276.5 ps (own check); 268.8 ps (insertion report) | R16, 2390a73 | 276.6 ps (own check); 268.8 ps (insertion report) | R19, 73269b4 | 261.6 ps (own check); 234.9 ps (insertion report) | R22, d7b82c0 | 261.6 ps (own check); 234.9 ps (insertion report) | R25, 91123e1 | 289.3 ps (own check); 283.2 ps (insertion report) | R28, a709b1f |
-| Insertion delay at `clk`, min / max / mean over flops and SRAM pins, no driver | given to the top | SS 216.3 / 271.9 / 242.7 ps, TT 159.2 / 203.9 / 181.1 ps, FF 126.7 / 167.5 / 147.7 ps (insertion report) | R09, 1ef5ef4 | SS 233.4 / 268.8 / 250.2 ps, TT 169.5 / 204.7 / 186.5 ps, FF 133.7 / 170.0 / 151.2 ps (insertion report) | R16, 2390a73 | SS 233.4 / 268.8 / 250.3 ps, TT 169.5 / 204.7 / 186.6 ps, FF 133.7 / 170.1 / 151.2 ps (insertion report) | R19, 73269b4 | SS 191.3 / 234.9 / 212.8 ps, TT 142.1 / 180.2 / 161.3 ps, FF 115.3 / 152.0 / 133.3 ps (insertion report) | R22, d7b82c0 | release 1.3's, the spares being on no clock net (insertion report) | R25, 91123e1 | SS 248.5 / 283.2 / 263.8 ps, TT 182.4 / 216.1 / 198.1 ps, FF 144.7 / 180.7 / 161.5 ps (insertion report) | R28, a709b1f |
-| Insertion delay at `ring_clk`, min / max / mean over 57 flops | given to the top | SS 97.1 / 101.8 / 101.2 ps, TT 73.6 / 78.2 / 77.6 ps, FF 60.1 / 65.2 / 64.6 ps (insertion report) | R09, 1ef5ef4 | SS 93.8 / 96.2 / 95.7 ps, TT 71.4 / 73.2 / 72.8 ps, FF 58.7 / 60.4 / 60.0 ps (insertion report) | R16, 2390a73 | SS 93.9 / 96.3 / 95.9 ps, TT 71.5 / 73.3 / 72.9 ps, FF 58.8 / 60.5 / 60.1 ps (insertion report) | R19, 73269b4 | SS 77.6 / 81.7 / 81.2 ps, TT 57.9 / 62.9 / 62.2 ps, FF 46.7 / 52.3 / 51.6 ps (insertion report) | R22, d7b82c0 | release 1.3's (insertion report) | R25, 91123e1 | SS 91.2 / 99.0 / 97.8 ps, TT 69.9 / 76.3 / 75.2 ps, FF 57.7 / 63.6 / 62.5 ps (insertion report) | R28, a709b1f |
-| Timing models against the flat layout, 65 ports | <= 3 ps | 0.65 ps at SS, 1.92 ps at TT, 2.12 ps at FF (own check) | R09, 1ef5ef4 | 0.67, 0.50 and 0.58 ps (own check) | R16, 2390a73 | 0.67, 0.49 and 0.58 ps (own check) | R19, 73269b4 | 1.53, 2.09 and 2.37 ps (own check) | R22, d7b82c0 | 1.54, 2.08 and 2.37 ps (own check) | R25, 91123e1 | 2.67, 2.76 and 2.47 ps (own check) | R28, a709b1f |
-| Hold buffers, share of cell area | < 10% | 3.25% (own check) | R09, 1ef5ef4 | 5.16% (own check) | R16, 2390a73 | 5.16% (own check) | R19, 73269b4 | 5.63% (own check) | R22, d7b82c0 | 5.63%, the spares' delay cells counted (own check) | R25, 91123e1 | 5.10%, the spares' delay cells counted (own check) | R28, a709b1f |
-| SLVT, share of cells | <= 25% | 2.3% (own check) | R09, 1ef5ef4 | 2.1% (own check) | R16, 2390a73 | 2.1% (own check) | R19, 73269b4 | 19.8% (own check) | R22, d7b82c0 | 19.6% (own check) | R25, 91123e1 | 24.7% (own check) | R28, a709b1f |
-| Idle standard-cell power, share of sustained | <= 15% | 3.19%, 0.959 of 30.020 mW (own check, gate-level activity of the workload run, TT) | R09, 1ef5ef4 | 3.25%, 0.987 of 30.343 mW (own check) | R16, 2390a73 | 3.25%, 0.987 of 30.353 mW (own check) | R19, 73269b4 | 3.47%, 1.219 of 35.105 mW at 1.2 GHz (own check) | R22, d7b82c0 | 3.48%, 1.220 of 35.115 mW at 1.2 GHz (own check) | R25, 91123e1 | 3.58%, 1.302 of 36.356 mW at 1.2 GHz (own check) | R28, a709b1f |
-| Static IR drop per rail | <= 3% | 2.12% (sign-off) | R09, 1ef5ef4 | 1.90% (sign-off) | R16, 2390a73 | 1.90% (sign-off) | R19, 73269b4 | 2.11% (sign-off) | R22, d7b82c0 | 2.11% (sign-off) | R25, 91123e1 | 2.22% (sign-off) | R28, a709b1f |
-| Testbench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 99.6% and 99.5%, 29 of 30 and 19 of 20 (sign-off), with the cases of review rows H-1 and H-2 | R12, 56d0e73 | the same, and the gate-level runs on release 1.1's netlist (sign-off) | R16, 2390a73 | 12 runs pass, two of them the status test, 99.40% and 99.29%, 29 of 30 and 19 of 20 (sign-off); 11 of 11 status fault cases caught (own check) | R19, 73269b4 | release 1.2's twelve runs at 833 ps pass, 99.60% and 99.53%, 29 of 30 and 19 of 20 (sign-off); 11 of 11 status fault cases caught at 833 ps (own check) | R22, d7b82c0 | release 1.3's runs, coverage and mutants (sign-off); 11 of 11 status fault cases caught at 833 ps (own check) | R25, 91123e1 | the twelve runs with the repair's directed cases pass, 99.41% and 99.30%, 28 of 30 and 19 of 20 (sign-off); 11 of 11 status fault cases caught at 833 ps (own check) | R28, a709b1f |
-| Scan shift and reset | every chain shifts, no control output unknown after reset | 8 of 8 chains, none unknown (own checks) | R09, 1ef5ef4 | 8 of 8 chains, none unknown (own checks) | R16, 2390a73 | 8 of 8 chains, none unknown (own checks) | R19, 73269b4 | 8 of 8 chains, none unknown (own checks) | R22, d7b82c0 | 8 of 8 chains, none unknown, no spare in a chain (own checks) | R25, 91123e1 | 8 of 8 chains, none unknown, no spare in a chain (own checks) | R28, a709b1f |
-| Spare cells | release 1.4: planned kinds and counts, every unit within 30 um of each kind, inputs tied, outputs open, none in a chain | | | | | | | | | 48 clusters of 21 cells, worst reach 26.9 um (`u_miss`), 2,256 inputs tied, 116.2 um2 or 1.41% of the cell area (own check) | R25, 91123e1 | 48 clusters of 21 cells, worst reach 26.0 um (`u_scoreboard`), 2,256 inputs tied, 116.2 um2 or 1.37% of the cell area (own check) | R28, a709b1f |
-| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS and routing clean (sign-off) | R09, 1ef5ef4 | the same (sign-off) | R16, 2390a73 | the same (sign-off) | R19, 73269b4 | the same (sign-off) | R22, d7b82c0 | the same (sign-off) | R25, 91123e1 | the same (sign-off) | R28, a709b1f |
-| Cells | about 50,000 | 46,466 synthesized, 57,891 placed and routed | R09, 1ef5ef4 | 46,466 synthesized (the same netlist), 61,429 placed and routed | R16, 2390a73 | 46,449 synthesized from the patched RTL, 61,473 placed and routed | R19, 73269b4 | 46,448 synthesized for 833 ps, 63,435 placed and routed | R22, d7b82c0 | release 1.3's 63,435 and 1,008 spare cells in 48 clusters, 64,443 placed and routed | R25, 91123e1 | 46,971 synthesized for 833 ps, 64,362 placed and routed and 1,008 spare cells in 48 clusters, 65,370 | R28, a709b1f |
+| Target | Specification | Release 1.0 | Run, commit | Release 1.1 | Run, commit | Release 1.2 | Run, commit | Release 1.3 | Run, commit | Release 1.4 | Run, commit | Release 1.5 | Run, commit | Release 1.6 | Run, commit |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Setup at SS with 5% OCV, both modes | slack >= 0 at 937 ps; 833 ps for release 1.3 | +49.9 ps (sign-off) | R09, 1ef5ef4 | +55.1 ps (sign-off) | R16, 2390a73 | +55.1 ps (sign-off); +252.3 ps on the new paths (ECO report) | R19, 73269b4 | +29.4 ps at 833 ps, +244.2 ps in shift mode (sign-off) | R22, d7b82c0 | +29.4 ps at 833 ps, +244.2 ps in shift mode (sign-off), 0.02 ps below release 1.3 | R25, 91123e1 | +22.2 ps at 833 ps, +247.4 ps in shift mode (sign-off) | R28, a709b1f | +22.2 ps at 833 ps, +247.2 ps in shift mode (sign-off); the changed path +87.9 ps (ECO report) | R30, f3a486c |
+| Setup at TT and FF, func | slack >= 0 | +189.3 and +247.7 ps (sign-off) | R09, 1ef5ef4 | +185.3 and +250.5 ps (sign-off) | R16, 2390a73 | +184.7 and +250.7 ps (sign-off) | R19, 73269b4 | +134.5 and +171.3 ps at 833 ps (sign-off) | R22, d7b82c0 | +134.2 and +171.3 ps at 833 ps (sign-off) | R25, 91123e1 | +128.5 and +167.0 ps at 833 ps (sign-off) | R28, a709b1f | +128.2 and +167.0 ps at 833 ps (sign-off) | R30, f3a486c |
+| Hold at FF, both modes | slack >= 0; releases 1.1 to 1.3 at least release 1.0's 8.7 ps | +8.7 ps (sign-off) | R09, 1ef5ef4 | +12.3 ps (sign-off) | R16, 2390a73 | +12.3 ps (sign-off); +45.5 ps on the new paths (ECO report) | R19, 73269b4 | +12.5 ps (sign-off) | R22, d7b82c0 | +12.5 ps (sign-off) | R25, 91123e1 | +12.6 ps (sign-off) | R28, a709b1f | +12.6 ps (sign-off) | R30, f3a486c |
+| Hold at SS and TT, func | slack >= 0 | +13.4 and +15.7 ps (sign-off) | R09, 1ef5ef4 | +32.1 and +21.0 ps (sign-off) | R16, 2390a73 | +32.1 and +21.0 ps (sign-off) | R19, 73269b4 | +35.0 and +20.9 ps (sign-off) | R22, d7b82c0 | +35.1 and +20.9 ps (sign-off) | R25, 91123e1 | +33.6 and +21.2 ps (sign-off) | R28, a709b1f | +33.6 and +21.2 ps (sign-off) | R30, f3a486c |
+| Hit latency, accepted handle to the first write at an image store macro | <= 7 cycles | 7 cycles into an idle block; 17 for the second of two binds on consecutive edges (own check) | R09, 1ef5ef4 | the same RTL and check, 7 cycles | R16, 2390a73 | 7 cycles on the patched RTL (own check) | R19, 73269b4 | 7 cycles on the patched RTL (own check) | R22, d7b82c0 | 7 cycles on the patched RTL (own check) | R25, 91123e1 | 7 cycles on the patched RTL (own check) | R28, a709b1f | 7 cycles on the patched RTL (own check) | R30, f3a486c |
+| Sustained hit binds at six lanes | <= 11 cycles, `bench_lanes` = 6 | misses: 12.32 cycles a bind for full blocks in turn, 11.00 on random draws (sign-off, open) | R27, 55fba65 | misses: 12.32 (sign-off, open) | R27, 55fba65 | misses: 12.32 (sign-off, open) | R27, 55fba65 | misses: 12.32 at 833 ps (sign-off, open) | R27, 55fba65 | misses: 12.32 at 833 ps (sign-off, open) | R27, 55fba65 | 11.00 cycles a bind at 833 ps, also for full blocks in turn (sign-off) | R28, a709b1f | 11.00 cycles a bind at 833 ps, also for full blocks in turn (sign-off) | R30, f3a486c |
+| Die area | <= 38,910 um2; releases 1.1 to 1.3 <= 31,100 um2 | 38,909.6 um2, 277.668 x 140.130 um (sign-off) | R09, 1ef5ef4 | 30,985.6 um2, 248.940 x 124.470 um (sign-off) | R16, 2390a73 | 30,985.6 um2, release 1.1's outline (sign-off) | R19, 73269b4 | 30,985.6 um2, release 1.1's outline (sign-off) | R22, d7b82c0 | 30,985.6 um2, release 1.1's outline (sign-off) | R25, 91123e1 | 30,985.6 um2, release 1.1's outline (sign-off) | R28, a709b1f | 30,985.6 um2, release 1.1's outline (sign-off) | R30, f3a486c |
+| Utilization of the synthesized netlist | 53% at the freeze; releases 1.1 to 1.3 what their outline gives | 53.63% (own check) | R09, 1ef5ef4 | 67.59% against 67.6% (own check) | R16, 2390a73 | 67.64% against 67.6% (own check) | R19, 73269b4 | 67.73% against 67.7% (own check) | R22, d7b82c0 | 67.73% against 67.7%, release 1.3's netlist (own check) | R25, 91123e1 | 67.95% against 68.0% (own check) | R28, a709b1f | 67.95% against 68.0%, release 1.5's netlist (own check) | R30, f3a486c |
+| Ports, edges and pin order; ECO | release 1.1 as release 1.0; release 1.2 moves no cell of release 1.1; release 1.3 as release 1.2 | | | 829 pins on the same edges in the same order (sign-off frozen check against release 1.0's final DEF) | R16, 2390a73 | release 1.1's ports, pin order, outline, placement and clock tree; 44 cells added, none moved, removed or resized, 103 nets routed again (sign-off frozen check against release 1.1's final DEF) | R19, 73269b4 | release 1.1's ports, pin order and outline (sign-off frozen check against release 1.2's final DEF) | R22, d7b82c0 | release 1.3's ports, pin order, outline, placement and clock tree; 1,008 spare cells added, none of release 1.3 moved, removed or resized, 246 nets routed again (sign-off frozen check against release 1.3's final DEF) | R25, 91123e1 | release 1.4's ports, pin order and outline (sign-off frozen check against release 1.4's final DEF) | R28, a709b1f | release 1.5's ports, pin order, outline, placement, clock tree and base layers; no cell added, moved, removed or resized, 6 nets routed again (sign-off frozen check against release 1.5's final DEF) | R30, f3a486c |
+| Clock skew, flops and 32 SRAM clock pins | <= 80 ps | 69.0 ps at SS (own check); 32.3 ps over registers (sign-off) | R09, 1ef5ef4 | 49.2 ps at SS (own check); 32.7 ps over registers (sign-off) | R16, 2390a73 | 49.3 ps at SS (own check) | R19, 73269b4 | 55.9 ps at SS (own check); 36.1 ps over registers (sign-off) | R22, d7b82c0 | 55.9 ps at SS (own check); 36.1 ps over registers (sign-off) | R25, 91123e1 | 46.3 ps at SS (own check) | R28, a709b1f | 46.3 ps at SS (own check) | R30, f3a486c |
+| Insertion delay at the clock pin | <= 350 ps | 284.3 ps at SS with the port's driver (own check); 271.9 ps without it (insertion report) | R09, 1ef5ef4 | 276.5 ps (own check); 268.8 ps (insertion report) | R16, 2390a73 | 276.6 ps (own check); 268.8 ps (insertion report) | R19, 73269b4 | 261.6 ps (own check); 234.9 ps (insertion report) | R22, d7b82c0 | 261.6 ps (own check); 234.9 ps (insertion report) | R25, 91123e1 | 289.3 ps (own check); 283.2 ps (insertion report) | R28, a709b1f | 289.3 ps (own check) | R30, f3a486c |
+| Insertion delay at `clk`, min / max / mean over flops and SRAM pins, no driver | given to the top | SS 216.3 / 271.9 / 242.7 ps, TT 159.2 / 203.9 / 181.1 ps, FF 126.7 / 167.5 / 147.7 ps (insertion report) | R09, 1ef5ef4 | SS 233.4 / 268.8 / 250.2 ps, TT 169.5 / 204.7 / 186.5 ps, FF 133.7 / 170.0 / 151.2 ps (insertion report) | R16, 2390a73 | SS 233.4 / 268.8 / 250.3 ps, TT 169.5 / 204.7 / 186.6 ps, FF 133.7 / 170.1 / 151.2 ps (insertion report) | R19, 73269b4 | SS 191.3 / 234.9 / 212.8 ps, TT 142.1 / 180.2 / 161.3 ps, FF 115.3 / 152.0 / 133.3 ps (insertion report) | R22, d7b82c0 | release 1.3's, the spares being on no clock net (insertion report) | R25, 91123e1 | SS 248.5 / 283.2 / 263.8 ps, TT 182.4 / 216.1 / 198.1 ps, FF 144.7 / 180.7 / 161.5 ps (insertion report) | R28, a709b1f | release 1.5's to within 0.1 ps (insertion report) | R30, f3a486c |
+| Insertion delay at `ring_clk`, min / max / mean over 57 flops | given to the top | SS 97.1 / 101.8 / 101.2 ps, TT 73.6 / 78.2 / 77.6 ps, FF 60.1 / 65.2 / 64.6 ps (insertion report) | R09, 1ef5ef4 | SS 93.8 / 96.2 / 95.7 ps, TT 71.4 / 73.2 / 72.8 ps, FF 58.7 / 60.4 / 60.0 ps (insertion report) | R16, 2390a73 | SS 93.9 / 96.3 / 95.9 ps, TT 71.5 / 73.3 / 72.9 ps, FF 58.8 / 60.5 / 60.1 ps (insertion report) | R19, 73269b4 | SS 77.6 / 81.7 / 81.2 ps, TT 57.9 / 62.9 / 62.2 ps, FF 46.7 / 52.3 / 51.6 ps (insertion report) | R22, d7b82c0 | release 1.3's (insertion report) | R25, 91123e1 | SS 91.2 / 99.0 / 97.8 ps, TT 69.9 / 76.3 / 75.2 ps, FF 57.7 / 63.6 / 62.5 ps (insertion report) | R28, a709b1f | release 1.5's (insertion report) | R30, f3a486c |
+| Timing models against the flat layout, 65 ports | <= 3 ps | 0.65 ps at SS, 1.92 ps at TT, 2.12 ps at FF (own check) | R09, 1ef5ef4 | 0.67, 0.50 and 0.58 ps (own check) | R16, 2390a73 | 0.67, 0.49 and 0.58 ps (own check) | R19, 73269b4 | 1.53, 2.09 and 2.37 ps (own check) | R22, d7b82c0 | 1.54, 2.08 and 2.37 ps (own check) | R25, 91123e1 | 2.67, 2.76 and 2.47 ps (own check) | R28, a709b1f | 2.67, 2.77 and 2.47 ps (own check) | R30, f3a486c |
+| Hold buffers, share of cell area | < 10% | 3.25% (own check) | R09, 1ef5ef4 | 5.16% (own check) | R16, 2390a73 | 5.16% (own check) | R19, 73269b4 | 5.63% (own check) | R22, d7b82c0 | 5.63%, the spares' delay cells counted (own check) | R25, 91123e1 | 5.10%, the spares' delay cells counted (own check) | R28, a709b1f | 5.10%, the spares' delay cells counted (own check) | R30, f3a486c |
+| SLVT, share of cells | <= 25% | 2.3% (own check) | R09, 1ef5ef4 | 2.1% (own check) | R16, 2390a73 | 2.1% (own check) | R19, 73269b4 | 19.8% (own check) | R22, d7b82c0 | 19.6% (own check) | R25, 91123e1 | 24.7% (own check) | R28, a709b1f | 24.7% (own check) | R30, f3a486c |
+| Idle standard-cell power, share of sustained | <= 15% | 3.19%, 0.959 of 30.020 mW (own check, gate-level activity of the workload run, TT) | R09, 1ef5ef4 | 3.25%, 0.987 of 30.343 mW (own check) | R16, 2390a73 | 3.25%, 0.987 of 30.353 mW (own check) | R19, 73269b4 | 3.47%, 1.219 of 35.105 mW at 1.2 GHz (own check) | R22, d7b82c0 | 3.48%, 1.220 of 35.115 mW at 1.2 GHz (own check) | R25, 91123e1 | 3.58%, 1.302 of 36.356 mW at 1.2 GHz (own check) | R28, a709b1f | 3.58%, 1.302 of 36.356 mW at 1.2 GHz (own check) | R30, f3a486c |
+| Static IR drop per rail | <= 3% | 2.12% (sign-off) | R09, 1ef5ef4 | 1.90% (sign-off) | R16, 2390a73 | 1.90% (sign-off) | R19, 73269b4 | 2.11% (sign-off) | R22, d7b82c0 | 2.11% (sign-off) | R25, 91123e1 | 2.22% (sign-off) | R28, a709b1f | 2.22% (sign-off) | R30, f3a486c |
+| Testbench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass, 99.6% and 99.5%, 29 of 30 and 19 of 20 (sign-off), with the cases of review rows H-1 and H-2 | R12, 56d0e73 | the same, and the gate-level runs on release 1.1's netlist (sign-off) | R16, 2390a73 | 12 runs pass, two of them the status test, 99.40% and 99.29%, 29 of 30 and 19 of 20 (sign-off); 11 of 11 status fault cases caught (own check) | R19, 73269b4 | release 1.2's twelve runs at 833 ps pass, 99.60% and 99.53%, 29 of 30 and 19 of 20 (sign-off); 11 of 11 status fault cases caught at 833 ps (own check) | R22, d7b82c0 | release 1.3's runs, coverage and mutants (sign-off); 11 of 11 status fault cases caught at 833 ps (own check) | R25, 91123e1 | the twelve runs with the repair's directed cases pass, 99.41% and 99.30%, 28 of 30 and 19 of 20 (sign-off); 11 of 11 status fault cases caught at 833 ps (own check) | R28, a709b1f | the twelve runs with the directed case and the idle check pass, 99.41% and 99.30%, 28 of 30 and 19 of 20 (sign-off); 11 of 11 status fault cases caught at 833 ps (own check) | R30, f3a486c |
+| Scan shift and reset | every chain shifts, no control output unknown after reset | 8 of 8 chains, none unknown (own checks) | R09, 1ef5ef4 | 8 of 8 chains, none unknown (own checks) | R16, 2390a73 | 8 of 8 chains, none unknown (own checks) | R19, 73269b4 | 8 of 8 chains, none unknown (own checks) | R22, d7b82c0 | 8 of 8 chains, none unknown, no spare in a chain (own checks) | R25, 91123e1 | 8 of 8 chains, none unknown, no spare in a chain (own checks) | R28, a709b1f | 8 of 8 chains, none unknown, no spare in a chain (own checks) | R30, f3a486c |
+| Spare cells | release 1.4: planned kinds and counts, every unit within 30 um of each kind, inputs tied, outputs open, none in a chain | | | | | | | | | 48 clusters of 21 cells, worst reach 26.9 um (`u_miss`), 2,256 inputs tied, 116.2 um2 or 1.41% of the cell area (own check) | R25, 91123e1 | 48 clusters of 21 cells, worst reach 26.0 um (`u_scoreboard`), 2,256 inputs tied, 116.2 um2 or 1.37% of the cell area (own check) | R28, a709b1f | 48 clusters, worst reach 26.0 um of the plan as placed, 2 spares used by the fix and 2,253 inputs tied; the nearest unused BUFx2 up to 36.3 um away (own check) | R30, f3a486c |
+| DRC, LVS, routing | clean | 0 DRC markers beyond a stock block's, LVS and routing clean (sign-off) | R09, 1ef5ef4 | the same (sign-off) | R16, 2390a73 | the same (sign-off) | R19, 73269b4 | the same (sign-off) | R22, d7b82c0 | the same (sign-off) | R25, 91123e1 | the same (sign-off) | R28, a709b1f | the same (sign-off) | R30, f3a486c |
+| Cells | about 50,000 | 46,466 synthesized, 57,891 placed and routed | R09, 1ef5ef4 | 46,466 synthesized (the same netlist), 61,429 placed and routed | R16, 2390a73 | 46,449 synthesized from the patched RTL, 61,473 placed and routed | R19, 73269b4 | 46,448 synthesized for 833 ps, 63,435 placed and routed | R22, d7b82c0 | release 1.3's 63,435 and 1,008 spare cells in 48 clusters, 64,443 placed and routed | R25, 91123e1 | 46,971 synthesized for 833 ps, 64,362 placed and routed and 1,008 spare cells in 48 clusters, 65,370 | R28, a709b1f | release 1.5's 65,370, with 2 of the 1,008 spare cells connected | R30, f3a486c |
 
 Every figure through the SRAM macros rests on their typical-only views with a 10% derate, and the IR drop on the macros' stated power, so these are estimates.
 
@@ -155,14 +158,29 @@ Its sign-off configuration `signoff/psc_fix.toml` includes the grade's locked li
 - The status fault cases are moved onto release 1.5's sources by `scripts/rebase_cases.py`, because the repair shifts their lines, and 11 of 11 are caught.
 - The hand-off views are in `handoff/psc-fix`, with the list of spare cells, and the integration notes give what differs from release 1.4.
 
+## Release 1.6
+
+Release 1.6 is release 1.5 with `cmd_busy` held high from a request's acceptance until it completes, where release 1.5 let it fall for one cycle while a prefetch took its miss entry (interface document, Ports).
+It is a level of its own, `psc-busy`, made in the metal and via layers alone on release 1.5's routed layout, and releases 1.0 to 1.5 keep their RTL, patches and scripts.
+It reuses every script and patch of release 1.5, and no script or patch of an earlier ECO was left unneeded.
+The repair is `eco/busy_rtl.patch`, which adds the lookup's allocation register to its busy term, with its test change in `eco/busy_tb.patch`, both applied after release 1.5's patches to copies in `build/busy`. That RTL is synthesized only for the equivalence checks.
+`flow/busy_eco.tcl` connects the spare AND2 nearest `busy_q`'s data gate and, for the 29 um branch to the allocation register, the nearest spare BUFx2, and routes the six changed nets again (specification, Busy term ECO). `make busy-TARGET` runs any target on release 1.6 with release 1.5 built under it.
+Its sign-off configuration `signoff/psc_busy.toml` includes the grade's locked limits, freezes ports, pin order, outline, placement, clock tree and base layers against release 1.5's final DEF, and sets goals of no cell added, removed, resized or moved, 8.7 ps of hold at FF and setup at SS no more than 2 ps below release 1.5's.
+
+- The test patch adds to test `invalidate` a prefetch of an uncached handle into an idle block, with short and long reads, where `cmd_busy` is checked after every edge until it falls past the fill's last beat and a bind issued then must hit. It also adds a check in every test that no AXI read or unit write starts once `cmd_busy` shows the block idle, until the next request is accepted.
+- On release 1.5's sources the directed case fails at the fourth edge after the prefetch's acceptance, and the idle check fails in tests `invalidate`, `miss`, `deadlock` and both `status` runs. Release 1.6's own checks include that bad input (`own-busy-case-bad`).
+- The own spare check takes the list of spares that the stage connected, and the hand-off list `handoff/psc-busy/spare_cells.txt` marks them.
+- `cells_added`, `cells_removed`, `cells_resized` and `cells_moved` are 0 and 6 nets are routed again (run R30). Functional setup at SS and FF, hold, power and the static drop equal release 1.5's in sign-off's figures, setup at TT and in shift mode at SS is 0.3 and 0.2 ps lower, and the timing views differ from release 1.5's by at most 0.14 ps.
+
 ## Faults
 
-Two faults of the function are repaired in release 1.5 and remain in releases 1.0 to 1.4.
+Three faults of the function are repaired in releases 1.5 and 1.6. Releases 1.0 to 1.4 carry all three and release 1.5 carries one.
 
 | Fault | Releases that carry it | What you see |
 |---|---|---|
 | Bind rate of full blocks in turn | 1.0, 1.1, 1.2, 1.3 and 1.4 | Back-to-back hit binds of full blocks that give one unit up to 11 writes each can take 12.32 cycles a bind against 11 (the workload's streams, run R27), and random streams of such blocks up to 13.04 (run R28). Blocks bound alone back to back, and random draws of blocks, run at 11.00. |
 | Prefetch overtaken by an invalidate | 1.0, 1.1, 1.2, 1.3 and 1.4 | The fill of a prefetch accepted one to three cycles before an invalidate of its handle (four amid other traffic) is installed, so a later bind of that handle hits a copy fetched for a request older than the invalidate. The read leaves after the invalidate, so the copy holds memory as changed, but HITS and MISSES differ from the interface's ordering rules. |
+| `cmd_busy` low while a prefetch takes its miss entry | 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 | With nothing else in flight, `cmd_busy` falls for the one cycle after the edge that takes a prefetch's miss entry, the fourth edge after its acceptance, and rises again at the next edge, with `axi_arvalid` for the prefetch's read. A top that reads it low then takes the block for idle while a read is about to leave. Release 1.6 repairs it. |
 
 ## Weaknesses
 
@@ -172,6 +190,7 @@ These weaknesses are listed and do not fail:
 - Release 1.1 keeps release 1.0's setup at SS and FF and its hold everywhere, but its setup at TT is 4.0 ps lower (+185.3 against +189.3 ps) and its clock latency in sign-off 3.5 ps higher (run R15).
 - The hit latency of seven cycles has no spare stage.
 - Two clock-gate enables stuck on survive the mutant check, because no run can tell them apart at the ports (review table, Mutant survivors).
+- The mutant check of releases 1.5 and 1.6 also keeps survivor 18, bit 3 of the tag address stuck at 1 at way 3's tag macro, which no test tells apart. It is listed and has no test yet (run R30).
 - Coverage leaves two defensive arms of the RTL unreached, a full write queue and a lookup miss with no free entry, because no input can reach them (review row H-2).
 - The directed cases' meeting edges are fixed numbers of the frozen RTL, so a legal change of its timing would make them fail.
 - Global routing leaves tracks over capacity on edges that keep free tracks: 221 in release 1.0, 192 of them on M6 over two abutting data banks (run R11), 432 in release 1.1, most over the same banks and the west image store column (runs R13 and R14), and 1,292 in release 1.3 (run R22). Detailed routing is clean in all three.
@@ -194,7 +213,8 @@ These weaknesses are listed and do not fail:
 - The SAIF files are cut from the dump by the project's own converter, because the simulator's SAIF runs to the end of the simulation. They were compared once, on release 1.3, with the simulator's SAIF from the idle window's start to the end of the run (integration notes, Switching activity).
 - Release 1.5 uses 24.7% SLVT cells against the limit of 25%, where release 1.3 used 19.8% with the same settings. Its new placement left setup at -128.3 ps after the clock tree against release 1.3's -97.9 ps, mostly into the image store's macros, and the repair closed it with SLVT cells (run R28).
 - Release 1.5 keeps +22.2 ps of setup at SS, 7.2 ps less than release 1.4, and its timing views differ from the flat layout by up to 2.76 ps against the bound of 3 ps (run R28).
-- `cmd_busy` falls for one cycle between a prefetch's tag compare and the edge that takes its miss entry, in every release (review row V-6). The interface states it, and release 1.5, which repairs only the two faults, keeps it.
+- Release 1.6's fix took cluster 05's only BUFx2, so the nearest unused BUFx2 now lies up to 36.3 um from cells of `u_lookup` and `u_miss`, 35.6 um from `u_scoreboard` and 34.1 um from `u_req`, beyond the plan's 30 um. Every cluster's BUFx4f is still free there (run R30).
+- Release 1.6's global route was incremental, so no overflow figure was taken after the change. Detailed routing is clean.
 - Every figure through the SRAM macros, and the static drop, rests on their typical-only views and stated power, so these are estimates.
 
 ## Using the repository
@@ -203,16 +223,17 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, testbench, coverage, mutants) in the background, the hit-latency check, and for releases 1.0, 1.1 and 1.3 the flow through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF; for release 1.2 the patches applied to copies, synthesis of the patched RTL and sign-off of its sources and bench; for release 1.4 release 1.3's layout to its final database, the spare insertion and the spare check with its bad case; for release 1.5 the sign-off of its sources and bench, its flow through placement with the same checks as release 1.3's, and its layout to the spares and their check. The other routing, the ECOs, the views, the whole sign-off and the other own checks run only in `make signoff`. It ends with `N passed, M failed` |
-| `make sim` | the testbench's twelve runs in Verilator (`make status-sim` for release 1.2's, `make fast-sim` for release 1.3's at 833 ps, `make fix-sim` for release 1.5's) |
+| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, testbench, coverage, mutants) in the background, the hit-latency check, and for releases 1.0, 1.1 and 1.3 the flow through placement, the floorplan and scan check, equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF; for release 1.2 the patches applied to copies, synthesis of the patched RTL and sign-off of its sources and bench; for release 1.4 release 1.3's layout to its final database, the spare insertion and the spare check with its bad case; for release 1.5 the sign-off of its sources and bench, its flow through placement with the same checks as release 1.3's, and its layout to the spares and their check; for release 1.6 the sign-off of its sources and bench, its metal-only stage, the spare check with its bad case and the early sign-off of its final DEF. The other routing, the ECOs, the views, the whole sign-off and the other own checks run only in `make signoff`. It ends with `N passed, M failed` |
+| `make sim` | the testbench's twelve runs in Verilator (`make status-sim` for release 1.2's, `make fast-sim` for release 1.3's at 833 ps, `make fix-sim` for release 1.5's, `make busy-sim` for release 1.6's) |
 | `make model` | the two protocol models (Murphi) and the search of the image store write queues, outside CI, each within five minutes |
 | `make gds views picture` | every layout stage to the GDS, the hand-off views and the picture |
-| `make signoff` | for releases 1.0 to 1.5 in turn, every stage from a clean checkout, the ECO, the views, the whole sign-off and the own checks |
+| `make signoff` | for releases 1.0 to 1.6 in turn, every stage from a clean checkout, the ECO, the views, the whole sign-off and the own checks |
 | `make compact-TARGET` | any target on release 1.1's layout, such as `make compact-gds compact-views` |
 | `make status-TARGET` | any target on release 1.2, such as `make status-gds status-views` (with release 1.1 built under it), `make status-sim` for its bench, `make status-report-eco` for the new paths and `make status-eco-picture` |
 | `make fast-TARGET` | any target on release 1.3, such as `make fast-gds fast-views` |
 | `make spare-TARGET` | any target on release 1.4, such as `make spare-eco spare-own-spares`, with release 1.3 built under it; `make spare-cluster-picture` marks the clusters on the layout |
 | `make fix-TARGET` | any target on release 1.5, such as `make fix-gds fix-views`, with its layout under the spares built by `make fixbase-TARGET`; `make fix-signoff-layout` builds and signs it off alone |
+| `make busy-TARGET` | any target on release 1.6, such as `make busy-eco busy-views`, with release 1.5 built under it; `make busy-eco-picture` draws the part of the layout around the change |
 | `make turn-stress turn-stress-bad` | 180 random streams of full blocks in turn on release 1.5, and on its sources without the repair, where they must fail; outside CI and sign-off |
 | `make views insertion power handoff` | renews the committed views in `handoff/psc` (`compact-` for `handoff/psc-compact`) |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure |
