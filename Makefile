@@ -275,7 +275,7 @@ endif
 # Release 1.5's function with the lookup counting its allocation register as busy, so that cmd_busy stays high while
 # a prefetch takes its miss entry. The repair's patches follow release 1.5's on copies in build/busy, which are
 # synthesized for the equivalence checks. The layout is release 1.5's final database, where a metal-only stage
-# connects one spare AND2, and each target runs on release 1.6 as busy-TARGET.
+# connects a spare AND2 and a spare BUFx2, and each target runs on release 1.6 as busy-TARGET.
 BUSY_DIR       = build/busy
 BUSY_PATCHES   = $(FIX_PATCHES) eco/busy_rtl.patch eco/busy_tb.patch
 BUSY_CASE_ARGS = $(FIX_CASE_ARGS) --eco-arg=--patch --eco-arg=eco/busy_rtl.patch --eco-arg=--patch --eco-arg=eco/busy_tb.patch

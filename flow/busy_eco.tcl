@@ -51,12 +51,17 @@ proc net_driver {net} {
 }
 
 # Follow buffers and inverters back from a net to the cell that drives them
+# Returns that cell and the number of inverters passed.
 proc source_cell {net} {
   set inst [[net_driver $net] getInst]
-  while {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+  set inversions 0
+  while {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] -> kind]} {
+    if {$kind eq "INV"} {
+      incr inversions
+    }
     set inst [[net_driver [[$inst findITerm A] getNet]] getInst]
   }
-  return $inst
+  return [list $inst $inversions]
 }
 
 # Find the idle term at the busy flop
@@ -64,14 +69,23 @@ proc source_cell {net} {
 # busy_q is set when the block is out of reset and some unit is busy.
 set busy_flop [register_cell busy_q]
 set gate [[net_driver [[$busy_flop findITerm D] getNet]] getInst]
+while {[regexp {^(BUF|HB)} [[$gate getMaster] getName]]} {
+  set gate [[net_driver [[$gate findITerm A] getNet]] getInst]
+}
 if {![string match NOR2* [[$gate getMaster] getName]]} {
   error "ECO: busy_q's data comes from [$gate getName] ([[$gate getMaster] getName]), not a two-input NOR"
 }
+# The reset input must reach the synchronizer's inverted output through an even number of inverters, so that it
+# carries rst and not its complement.
 set reset_cell [register_cell u_core_reset_sync.stage2_q]
 set idle_pin {}
 foreach name {A B} {
   set pin [$gate findITerm $name]
-  if {[source_cell [$pin getNet]] eq $reset_cell} {
+  lassign [source_cell [$pin getNet]] source inversions
+  if {$source eq $reset_cell} {
+    if {$inversions % 2 != 0} {
+      error "ECO: [$gate getName]/$name takes the core reset through $inversions inverters, so it carries ~rst"
+    }
     set reset_pin $pin
   } else {
     set idle_pin $pin
@@ -84,7 +98,8 @@ set idle_net [$idle_pin getNet]
 puts "ECO: busy_q's data gate [$gate getName], idle term [$idle_net getName] on pin [[$idle_pin getMTerm] getName]"
 
 # Find the inverted allocation register
-# ASAP7's scan flops have only the inverted output, which is the idle sense that the AND needs.
+# ASAP7's scan flops have only the inverted output, which is the idle sense that the AND needs. Synthesis keeps
+# every register's polarity, and sign-off's equivalence checks of the final netlist are what prove it here.
 set allocate_flop [register_cell u_lookup.allocate_valid_q]
 set allocate_net [[$allocate_flop findITerm QN] getNet]
 if {$allocate_net eq "NULL"} {

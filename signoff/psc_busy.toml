@@ -38,7 +38,7 @@ built = "build/views-busy/*.txt"
 [frozen]
 start = "build/fix/results/asap7/psc/eco/6_final.def"
 keep = ["ports", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "release 1.6 changes release 1.5's routed layout in metal and via layers only, by connecting one spare AND2, so no cell, fill cell, pin or clock of release 1.5 may be added, moved, removed or resized"
+reason = "release 1.6 changes release 1.5's routed layout in metal and via layers only, by connecting a spare AND2 and a spare BUFx2, so no cell, fill cell, pin or clock of release 1.5 may be added, moved, removed or resized"
 
 # A metal-only change adds, removes, resizes and moves no cell
 [[goal]]
