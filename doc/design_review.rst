@@ -2,7 +2,7 @@ Design review
 =============
 
 This table keeps the findings of the reviews of the plan and those that the project found since.
-DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, E-n from the review of the status register ECO of release 1.2, F-n from the review of the 1.2 GHz grade's budgets and layout plan for release 1.3, S-n from the review of the spare cell plan for release 1.4, V-n from the faults of the function that release 1.5 repairs and the review of that repair, and P-n from the project's own work.
+DR-1 to DR-14 come from the first review of the architecture, R2-1 to R2-5 from a second review of the plan, L-n from a review of what landed at the first full pass, H-n from a reading of what release 1.0 hands over, C-n from the review of the compact outline's floorplan and clock plan for release 1.1, E-n from the review of the status register ECO of release 1.2, F-n from the review of the 1.2 GHz grade's budgets and layout plan for release 1.3, S-n from the review of the spare cell plan for release 1.4, V-n from the faults of the function that release 1.5 repairs and the review of that repair, B-n from the review of release 1.6's ``cmd_busy`` repair and its metal-only change, and P-n from the project's own work.
 A test named here is a run of the top-level testbench (``+test=NAME``), a case is one of its directed steps, a run is a flow or sign-off run recorded in runs/, and a model is one of the protocol models.
 The status column says what was run.
 
@@ -470,6 +470,66 @@ The status column says what was run.
      - minor
      - None.
      - none
+   * - B-1
+     - Every register of release 1.6 that holds a request, a fill or a write between its acceptance and its completion was listed with the busy term that covers it, for the same gap as V-6. None is uncovered, and every hand-over between units happens at one edge. A monitor bound to the RTL saw no cycle with ``cmd_busy`` low while anything was held in 62 runs of release 1.6 (1.85 million cycles), and found the V-6 gap in release 1.5.
+     - note
+     - None needed. The test patch's idle check holds the same rule at the ports in every test.
+     - release 1.6's idle check in every test; the review's monitor, outside the repository
+   * - B-2
+     - After a cancelled install, the miss unit's fill output and beat registers keep a dead beat after the entry is freed, with ``cmd_busy`` low. No bank write comes from it, because no install is begun until the next install's selection clears them.
+     - note
+     - None. It is stale state, not held work.
+     - none
+   * - B-3
+     - STALLS, and PREFETCHES for a prefetch accepted with the prefetch enable off, can change after ``cmd_busy`` falls. BINDS, HITS, MISSES, INVALIDATES and ERRORS were always final when it was low.
+     - note
+     - None. STALLS counts the parser's waiting, and the interface already says that such a prefetch does not raise ``cmd_busy``.
+     - none
+   * - B-4
+     - The change of the final DEF is six pin connections, two new nets and four changed ones, with every component, place, master and special net as in release 1.5.
+     - note
+     - None.
+     - frozen check of psc-busy (run R30)
+   * - B-5
+     - The new logic of ``busy_q`` rests on the polarity of the allocation register's output, which a reading of the netlist confirmed but the review's own equivalence runs did not decide.
+     - note
+     - Sign-off's two equivalence checks of psc-busy passed.
+     - equivalence checks of psc-busy (run R30)
+   * - B-6
+     - The stage told the reset input of ``busy_q``'s NOR from the idle input without counting the inverters between it and the reset synchronizer, so an input carrying the inverted reset would also have passed.
+     - minor
+     - The stage now requires an even number of inverters and stops otherwise. With the rule inverted it stopped on release 1.5's layout, and with the rule as written it gives the same DEF as before.
+     - the stage itself (run R31)
+   * - B-7
+     - The stage took the allocation register's QN as its inverted state without a check, and stopped if a buffer ever stood at ``busy_q``'s data pin.
+     - minor
+     - The stage steps over buffers at the data pin. Polarity rests on synthesis keeping register polarity, and sign-off's equivalence checks prove the result.
+     - equivalence checks of psc-busy (runs R30 and R31)
+   * - B-8
+     - The BUFx2 stands beside the allocation register's nearest load, so the new wire of about 30 um runs from it to the AND2, and the BUFx2 beside the AND2 stays unused.
+     - note
+     - None. The buffer keeps the new wire off the register's net, which is what the spare plan's rule is for.
+     - none
+   * - B-9
+     - A release 1.6 target runs release 1.5's build first, and its spare stage ran again in the working tree after a script of it changed, so release 1.6 started from a rebuilt release 1.5 and not from the files of run R29.
+     - minor
+     - The cluster places are now rewritten only when they change. Release 1.5's layout rebuilds exactly at a pinned thread count (run R29), and run R31 builds both releases from a clean checkout.
+     - run R31
+   * - B-10
+     - The frozen check's reason and a Makefile comment named one spare AND2, but a BUFx2 is connected as well.
+     - minor
+     - Both name the two spares.
+     - none
+   * - B-11
+     - Test ``invalidate`` with seed 102 fails ("set 30 does not hold four fresh handles") on release 1.6 and in the same way on release 1.5 with its own testbench. Seeds 123 and 308 fail so too.
+     - note
+     - None in this change, which does not cause it. The bench's seeds pass. It is listed in the README.
+     - none
+   * - B-12
+     - Cluster 12 has no AND2 left and cluster 05 no BUFx2, and the nearest unused BUFx2 lies up to 36.3 um from cells of ``u_lookup`` and ``u_miss``.
+     - note
+     - The spare check bounds the reach of the plan as placed and reports the reach of the unused spares. The README lists it.
+     - own spare check (run R30)
 
 Directed cases of the pipeline model
 ------------------------------------

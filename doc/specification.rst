@@ -866,16 +866,16 @@ Busy term ECO
 Release 1.6 is release 1.5 with ``cmd_busy`` high while a prefetch waits in the lookup's allocation register, made in the metal and via layers alone with two of release 1.5's spare cells.
 The allocation register (``allocate_valid_q``) holds a compare's outcome for the one cycle before the miss unit takes the entry, and until release 1.6 no unit counted a prefetch there.
 The lookup's busy term now includes it (``eco/busy_rtl.patch``), and the test change ``eco/busy_tb.patch`` adds a directed case and a check in every test that nothing starts once ``cmd_busy`` is low.
-Every other register that holds a request, a fill or a write between its acceptance and its completion is counted by its unit's busy term, and each hand-over between units keeps one of them high.
+Every other register that holds a request, a fill or a write between its acceptance and its completion is counted by its unit's busy term, or lives only while another register of the same request is, and each hand-over between units keeps one of them high (review row B-1).
 
 In the netlist, ``busy_q`` takes the NOR of the synchronized core reset and the AND of every unit's idle term.
-``flow/busy_eco.tcl`` finds that NOR from the register's data pin by query, moves its idle input to the unused spare AND2 nearest it, and gives the AND2 the idle term and the inverted allocation register.
+``flow/busy_eco.tcl`` finds that NOR from the register's data pin by query, takes as its reset input the one that reaches the reset synchronizer through an even number of inverters, moves its other input to the unused spare AND2 nearest it, and gives the AND2 the idle term and the inverted allocation register.
 Synthesis keeps register polarity and ASAP7's scan flops have only an inverted output, so the register's QN is the idle sense that the AND2 needs.
 The allocation register's nearest pin lies about 29 um from that AND2, beyond the 20 um of the spare plan's delay rule, so the new branch is driven by the unused spare BUFx2 nearest that pin.
 No cell is added, moved, removed or resized, and the fill stays.
 Only the changed nets and the two clusters' tie nets are routed again.
 
-The path from the units' idle terms to ``busy_q`` keeps more than 80 ps at SS with the AND2 in it, and the allocation register's other paths lose about 10 ps of their 130 ps.
+The path from the units' idle terms to ``busy_q`` keeps more than 80 ps at SS with the AND2 in it, and the allocation register's other paths lose about 10 ps of their 130 ps (run R30).
 Sign-off of ``psc-busy`` holds the ports, pin order, outline, placement, clock tree and base layers to release 1.5's final DEF, and sets goals of no cell added, removed, resized or moved, 8.7 ps of hold at FF, and setup at SS no more than 2 ps below release 1.5's +22.2 ps.
 The own spare check reads the list of spares that the stage connects, checks that each one drives and is driven, and keeps them out of the tie rules.
 The reach bound holds for the plan as placed. The check also reports the reach of the unused spares of each kind that the fix took, which is not bounded.

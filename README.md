@@ -170,6 +170,7 @@ Its sign-off configuration `signoff/psc_busy.toml` includes the grade's locked l
 - The test patch adds to test `invalidate` a prefetch of an uncached handle into an idle block, with short and long reads, where `cmd_busy` is checked after every edge until it falls past the fill's last beat and a bind issued then must hit. It also adds a check in every test that no AXI read or unit write starts once `cmd_busy` shows the block idle, until the next request is accepted.
 - On release 1.5's sources the directed case fails at the fourth edge after the prefetch's acceptance, and the idle check fails in tests `invalidate`, `miss`, `deadlock` and both `status` runs. Release 1.6's own checks include that bad input (`own-busy-case-bad`).
 - The own spare check takes the list of spares that the stage connected, and the hand-off list `handoff/psc-busy/spare_cells.txt` marks them.
+- A review of the repair and the change gave rows B-1 to B-12 of the review table. It listed every register that holds a request, a fill or a write, and found no other cycle in which `cmd_busy` is low while one is held. Its findings on the stage's checks of the reset input and on the text were mended before the release run.
 - `cells_added`, `cells_removed`, `cells_resized` and `cells_moved` are 0 and 6 nets are routed again (run R30). Functional setup at SS and FF, hold, power and the static drop equal release 1.5's in sign-off's figures, setup at TT and in shift mode at SS is 0.3 and 0.2 ps lower, and the timing views differ from release 1.5's by at most 0.14 ps.
 
 ## Faults
@@ -214,6 +215,7 @@ These weaknesses are listed and do not fail:
 - Release 1.5 uses 24.7% SLVT cells against the limit of 25%, where release 1.3 used 19.8% with the same settings. Its new placement left setup at -128.3 ps after the clock tree against release 1.3's -97.9 ps, mostly into the image store's macros, and the repair closed it with SLVT cells (run R28).
 - Release 1.5 keeps +22.2 ps of setup at SS, 7.2 ps less than release 1.4, and its timing views differ from the flat layout by up to 2.76 ps against the bound of 3 ps (run R28).
 - Release 1.6's fix took cluster 05's only BUFx2, so the nearest unused BUFx2 now lies up to 36.3 um from cells of `u_lookup` and `u_miss`, 35.6 um from `u_scoreboard` and 34.1 um from `u_req`, beyond the plan's 30 um. Every cluster's BUFx4f is still free there (run R30).
+- Test `invalidate` fails with seeds 102, 123 and 308 ("set N does not hold four fresh handles") on releases 1.5 and 1.6 alike, and test `status` with seeds 201 and 203 at release 1.0's 937 ps on release 1.5, so the bench's draw of handles or its status timing does not suit every seed. The bench's own seeds pass (review row B-11).
 - Release 1.6's global route was incremental, so no overflow figure was taken after the change. Detailed routing is clean.
 - Every figure through the SRAM macros, and the static drop, rests on their typical-only views and stated power, so these are estimates.
 
