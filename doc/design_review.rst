@@ -463,7 +463,7 @@ The status column says what was run.
    * - V-6
      - ``cmd_busy`` falls for one cycle between a prefetch's tag compare and the edge that takes its miss entry, in every release, because no unit counts the registered allocation as busy.
      - minor
-     - Release 1.6 counts the allocation register in the lookup's busy term, by a metal-only change with two spare cells. Releases 1.0 to 1.5 keep the fault, which the README's section Faults lists.
+     - Release 1.6 (commit 7220334, run R31) counts the allocation register in the lookup's busy term, by a metal-only change with two spare cells. Releases 1.0 to 1.5 keep the fault, which the README's section Faults lists.
      - release 1.6's test ``invalidate``, a prefetch into an idle block checked after every edge, and its check in every test that nothing starts once ``cmd_busy`` is low; both fail on release 1.5's sources (run R30)
    * - V-7
      - An entry that a bind takes while two invalidates of its handle are held gets the binds older than either invalidate as its joiners, more than the specification's one invalidate. The extra binds are held by the older invalidate while the entry is in flight, so none can join.

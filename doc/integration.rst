@@ -498,7 +498,7 @@ Release 1.6: cmd_busy over a prefetch's allocation
 Release 1.6 is release 1.5 with ``cmd_busy`` high from a request's acceptance until it completes, with no low cycle while a prefetch takes its miss entry (interface document, Ports).
 It is release 1.5's routed layout with two spare cells connected by new wires, so its cells, places, pins, clock tree and base layers are release 1.5's, and only metal and via layers change.
 ``make busy-views`` builds its views into ``build/busy/views``, and the small ones, with the list of spare cells, are committed in ``handoff/psc-busy``.
-The figures below are those of run R30.
+The figures below are those of run R30, which run R31 repeated on commit 7220334.
 
 .. list-table::
    :header-rows: 1

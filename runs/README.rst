@@ -354,3 +354,14 @@ The rows up to R06 gave 0 there for the edges short of tracks; R06's count of tr
      - 8,496, of it 116 in spares
      - 65,370, of them 1,008 spares, 2 connected
      - ``r30_busy_eco.rst``
+   * - R31
+     - 7220334
+     - release 1.6 from a clean checkout, ``make busy-signoff-layout``, ``--release``
+     - +22.2
+     - 0
+     - +12.6
+     - not taken (incremental route)
+     - 0
+     - 8,496, of it 116 in spares
+     - 65,370, of them 1,008 spares, 2 connected
+     - ``r31_busy_signoff.rst``

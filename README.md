@@ -23,7 +23,7 @@ Release 1.5 is release 1.4's function with both faults repaired, synthesized and
 Run R26 ran `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 98cb61a and gave `SIGNOFF PASS` for releases 1.0 to 1.4 with the testbench of that commit (runs/r26_release_signoff.rst).
 Run R27 signed off releases 1.0 to 1.4 again with the testbench that now also binds full blocks in turn, and renewed their record: each gave `SIGNOFF OPEN` on the bind rate alone (runs/r27_turn_streams.rst).
 Run R29 ran `make fix-signoff-layout SIGNOFF_FLAGS=--release` on a clean checkout of commit c5c1971, built release 1.5 with release 1.3 and 1.4 under it, and gave `SIGNOFF PASS` for `psc-fix` with its record check passing and all 24 own checks passing (runs/r29_fix_signoff.rst).
-Release 1.6 is release 1.5 with `cmd_busy` held high while a prefetch takes its miss entry, made by a metal-only change on release 1.5's routed layout. Its figures were measured by run R30 on the working tree of commit f3a486c, whose `--record` run wrote psc-busy's rows (runs/r30_busy_eco.rst).
+Release 1.6 is release 1.5 with `cmd_busy` held high while a prefetch takes its miss entry, made by a metal-only change on release 1.5's routed layout. Its figures were measured by run R30 on the working tree of commit f3a486c, whose `--record` run wrote psc-busy's rows (runs/r30_busy_eco.rst). Release 1.6 is commit 7220334: run R31 ran `make busy-signoff-layout SIGNOFF_FLAGS=--release` on a clean checkout of it and gave `SIGNOFF PASS` for `psc-busy` with all 26 own checks passing (runs/r31_busy_signoff.rst).
 
 ## Targets and results
 
@@ -161,6 +161,7 @@ Its sign-off configuration `signoff/psc_fix.toml` includes the grade's locked li
 ## Release 1.6
 
 Release 1.6 is release 1.5 with `cmd_busy` held high from a request's acceptance until it completes, where release 1.5 let it fall for one cycle while a prefetch took its miss entry (interface document, Ports).
+It is commit 7220334, signed off by run R31 on a clean checkout, and the commits after it add only that run's records and documents.
 It is a level of its own, `psc-busy`, made in the metal and via layers alone on release 1.5's routed layout, and releases 1.0 to 1.5 keep their RTL, patches and scripts.
 It reuses every script and patch of release 1.5, and no script or patch of an earlier ECO was left unneeded.
 The repair is `eco/busy_rtl.patch`, which adds the lookup's allocation register to its busy term, with its test change in `eco/busy_tb.patch`, both applied after release 1.5's patches to copies in `build/busy`. That RTL is synthesized only for the equivalence checks.
